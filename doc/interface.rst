@@ -147,8 +147,11 @@ Reset          Minimum low time                Derivation
 
 The following registers keep their contents through a core reset and are
 undefined after power-up until first loaded: the two data stages of the
-pass-through bus, and the descriptor register of each departure lane. Their
-valid bits are reset. Memory contents are not reset. Queue-table rows are
+pass-through bus, the descriptor register of each departure lane, and the
+core's read-data register of the control port. The valid bits of the first
+two are reset. The read-data register keeps its value so that a core reset
+that begins after an access, while the control side is still synchronizing
+the acknowledge, cannot clear the data of an acknowledged read. Memory contents are not reset. Queue-table rows are
 written by the sweep and link entries are written before they are read.
 
 4. Slot schedule

@@ -370,7 +370,9 @@ module arrowroot_sch #(
     .core_read_data   (core_read_data)
   );
 
-  sch_regs u_regs (
+  sch_regs #(
+    .LINK_DEPTH (LINK_DEPTH)
+  ) u_regs (
     .clk              (clk_core),
     .reset            (core_reset),
     .scan_en          (scan_en),

@@ -1,0 +1,130 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst
+.. Findings of the plan reviews and their fixes
+.. ----------------------------------------------------------------------------
+
+=============================
+Arrowroot-SCH Design Review
+=============================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each finding below gives the failing case, its severity, the fix
+now in the specification or the reason for none, and the test or run that
+covers it. Severity is high where a requirement fails outright. Test names are
+the testbench runs (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Inputs 0 to 3 with one cell per VOQ and full contention match one pair
+       per iteration. The last pair is accepted in cycle 7, on the edge that
+       loads the snapshot, so its cell is requested again and matched twice.
+     - high
+     - The snapshot subtracts every match of the ending slot, taking the
+       fourth accept directly from the accept arbiters.
+     - ``r1``, bench assertion on empty-VOQ matches
+   * - R2
+     - A dequeue needs the row and then the link entry, an enqueue only the
+       row, so with different write-back delays two writes meet on one bank.
+     - high
+     - Both read-modify-writes write back three cycles after their read.
+     - ``workload``, RTL assertion on double writes
+   * - R3
+     - A bus stage whose valid is gated by the incoming valid keeps valid high
+       over an idle cycle and repeats the beat.
+     - medium
+     - Valid registers are ungated and reset. Data registers load only with
+       their incoming valid and hold the last beat.
+     - ``bus``
+   * - R4
+     - A held match register in the ECO revision dequeues the same VOQ again
+       in the reissued slot and later reads an empty row.
+     - high
+     - A separate dequeue list, cleared by a skip, alone drives dequeues,
+       departures and credits. Only the configuration and the pointers are
+       held.
+     - ``skip``
+   * - R5
+     - An arrival shortly after a core reset reads a row that the sweep has
+       not written and meets the sweep on the write port.
+     - high
+     - A ready flag is set at the first slot start after the sweep, and every
+       earlier arrival is dropped without a credit.
+     - ``resets``, ``drops``
+   * - R6
+     - A late control address is sampled with an early request, and a request
+       reaches the core during a control reset.
+     - medium
+     - The control side registers all inputs on ``clk_ctl`` under its reset,
+       and only the registered request is synchronized.
+     - ``control``, ``resets``
+   * - R7
+     - A cell index of another lane group overwrites a link entry of this
+       group.
+     - medium
+     - The index group is checked and a mismatch is dropped, counted and its
+       credit returned.
+     - ``drops``
+   * - R8
+     - A gated register whose only enable is the slot end keeps power-up
+       values on the configuration pins after reset.
+     - medium
+     - Every gate enable of a reset register contains the reset.
+     - Four-state reset simulation, gate-level runs from random starts
+   * - R9
+     - Twelve memories at 6.4 mW each drop 21 mV through a plain top mesh fed
+       at one point, the whole budget.
+     - high
+     - M7 straps join the M6 and M8 meshes and the grid is fed at every bump.
+     - Power grid analysis at placement, sign-off ``ir``
+   * - R10
+     - The four memory rows and a north control band leave no height for the
+       bus band.
+     - medium
+     - Control logic moves to the north-east corner and the memory rows reach
+       the north edge. Bus pins use M4 and M6 at one-track spacing.
+     - Floorplan check in CI
+   * - R11
+     - A memory clock pin (25 fF) on a shared leaf gives about 150 ps of slew
+       against the 60 ps limit.
+     - medium
+     - Each memory clock pin gets its own driver from leaf depth.
+     - Sign-off ``clocks``
+   * - R12
+     - A base at the SLVT limit leaves the ECO no room.
+     - medium
+     - The base keeps SLVT at or below 30% of instances.
+     - SLVT share script on both revisions
+   * - R13
+     - Taps, port buffers, scan hold buffers and the tree bring the routed
+       design well above the planned instance count.
+     - medium
+     - About 60,000 routed instances are planned.
+     - Instance counts in the run records
+   * - S1
+     - An idle line card holds 16 credits when the core alone is reset. The
+       block returns 16 initial credits after the sweep, the line card holds
+       32, and cells sent within them are dropped.
+     - high
+     - ``cr_ready`` is low from the core reset until the ready flag is set,
+       and a line card clears its credits while it is low.
+     - ``resets``
+   * - S2
+     - A write is acknowledged, the requester keeps ``ctl_req`` high, and a
+       core reset alone makes the core see the request again and repeat the
+       write.
+     - medium
+     - The control side drops the crossing request when the acknowledge
+       arrives and holds ``ctl_ack`` itself until ``ctl_req`` falls. The
+       minimum core reset outlasts that exchange.
+     - ``control``, ``resets``

@@ -1,0 +1,215 @@
+.. ----------------------------------------------------------------------------
+.. plan.rst
+.. Design plan: units, memories, clocking and floorplan
+.. ----------------------------------------------------------------------------
+
+==========================
+Arrowroot-SCH Design Plan
+==========================
+
+1. Design
+=========
+
+Arrowroot-SCH is one flat block, ``arrowroot_sch``, in the ASAP7 PDK at
+800 MHz. It holds the virtual output queues of a 32-port cell switch in twelve
+128 x 64 one-read one-write register files and computes one crossbar matching
+per eight-cycle slot. The behaviour at the ports is specified in the interface
+specification. This plan gives the structure behind it, the budgets from which
+the structure follows, and the floorplan.
+
+Cells arrive on four lanes, one per group of eight inputs, and are checked and
+counted in ``sch_arrival``. Each arrival raises the two-bit occupancy class of
+its VOQ in ``sch_request`` and, four cycles later, is appended to its VOQ by
+the queue-table bank of its input (``sch_qtable``) and the link bank of its
+lane group (``sch_link``). At every slot boundary ``sch_request`` loads a
+1024-bit request snapshot, and ``sch_match`` runs four request-grant-accept
+iterations over it. The matching drives the crossbar configuration for the
+next slot and the dequeue list, from which the queue tables dequeue one cell
+per matched input and ``sch_depart`` sends the departure descriptors.
+``sch_credit`` keeps per-input occupancy and returns credits. The 513-bit
+cell-buffer bus crosses the block in two ``sch_bus_stage`` registers, and a
+register file behind a four-phase control port on ``clk_ctl`` holds the
+enables, status and counters.
+
+2. Units
+========
+
+The units and their planned sizes, in synthesized instances before scan, the
+clock tree and repair, are listed below. Measured counts are in the run
+records.
+
+=====================  ====  ====================================================  ========
+Module                 Qty   Function                                              Estimate
+=====================  ====  ====================================================  ========
+``sch_arrival``        4     Lane register, checks, delay to the enqueue read      1,600
+``sch_qtable``         8     Queue-table bank, enqueue and dequeue RMW             5,600
+``sch_link``           4     Link bank                                             1,200
+``sch_depart``         4     Departure lane register, bank pair select             500
+``sch_credit``         1     Occupancy, owed credits, credit pulses                800
+``sch_request``        1     1024 occupancy classes and the request snapshot       12,700
+``sch_match``          1     64 arbiters, free flags, pointers, results            21,000
+``sch_rr_arbiter``     64    32-way round-robin arbiter                            in match
+``sch_slot``           1     Slot and phase control, sweep, ready flag             200
+``sch_bus_stage``      2     One 513-bit stage of the pass-through bus             1,030
+``sch_ctl_port``       1     Control-side handshake                                1,500
+``sch_regs``           1     Core-side registers and counters                      (above)
+=====================  ====  ====================================================  ========
+
+Wrappers keep the kit's cells out of the functional RTL: ``sch_ram`` for the
+register files, ``sch_clock_gate`` for ``ICGx1``, ``sch_sync`` and
+``sch_reset_sync`` for the synchronizers.
+
+3. Clocking and resets
+======================
+
+``clk_core`` (1.25 ns) clocks the whole block except the control side of the
+control port, which runs on ``clk_ctl`` (10 ns). The clocks are asynchronous.
+Only two levels cross between them, the request and the acknowledge, each
+through a two-stage synchronizer. The address, write data and read data are
+held stable by the handshake and are timed as qualified paths with a maximum
+delay of one ``clk_core`` period.
+
+Clock gates sit in front of the request snapshot, the grant matrix, the
+pointers, the configuration register, the bus data and the counters. Each
+gate is an ``ICGx1`` with its test enable on ``scan_en``. Every gate enable of
+a register with a reset contains the synchronous reset as an OR term, so gated
+registers reset like the others.
+
+Each reset passes a two-stage synchronizer of its own clock, and every
+flip-flop has a synchronous reset or none. The minimum reset lengths and the
+effect of each reset alone are given in the interface specification, section 3.
+
+4. Memories
+===========
+
+All twelve memories are ``fakeregfile_128x64`` (8.36 x 33.6 um, pins on M4
+along one long edge). Only a typical Liberty view exists, so every timing and
+power figure that rests on them is an estimate and their instances carry a 10%
+derate.
+
+============  =====  ==========================================================  =====
+Memory        Count  Row contents                                                Bits
+============  =====  ==========================================================  =====
+Queue table   8      head 7, tail 7, head length and flags 19, E 15, D 15        63
+Link bank     4      next row 7, next length and flags 19                        26
+============  =====  ==========================================================  =====
+
+Bank b holds VOQ(4b + k, j) at row 32k + j, so its four inputs fill its 128
+rows exactly. A link bank holds one entry per cell-buffer row of its lane
+group. Unused data and mask columns are tied inside ``sch_ram``.
+
+Each memory is read once and written once in every cycle. Bank 2g reads for
+dequeues in slot cycles 0 to 3 and for enqueues in 4 to 7, and bank 2g+1 the
+other way round. Both read-modify-writes write back three cycles after their
+read, so the writes take the same rotation shifted by three cycles. Link bank g
+reads one head per cycle for the dequeues of its eight inputs and writes one
+entry per cycle for their enqueues.
+
+The link depth is the sizing parameter ``LINK_DEPTH``. It is 128 (16 cells
+per input). The 64-row fallback does not shorten the west column, because the
+33.6 um queue-table banks share each row, so it is kept only as an option for
+the trial placement.
+
+5. Timing budgets
+=================
+
+5.1 Ports
+---------
+
+The port budgets of the requirements count from the mean clock arrival at the
+registers. Every input goes to a register (or, for ``bus_in_valid``, also to
+the first bus stage's clock-gate enable) and every output is driven directly
+by a register, so each path between a pin and its register has the period
+less its budget and the uncertainty.
+
+==================================  =========  ===========  ==============
+Interface                           Direction  Budget (ps)  Left (ps)
+==================================  =========  ===========  ==============
+Arrival lanes                       in         560          650
+Crossbar status                     in         440          770
+Bus in                              in         625          585
+Bus out                             out        625          585
+Crossbar configuration              out        680          530
+Departures                          out        560          650
+Credits                             out        500          710
+Control port (``clk_ctl``)          both       5,000        4,960
+==================================  =========  ===========  ==============
+
+5.2 Loops
+---------
+
+Two loops set the clock. The matcher recurrence runs from the free flags
+through the 32 grant arbiters to the grant matrix, and from the grant matrix
+through the 32 accept arbiters back to the free flags, one cycle each. Every
+free flag fans out to 32 arbiters. The queue-manager loop is the read,
+modify and write-back of a queue-table row, which the schedule spreads over
+three cycles, so its longest step is the SRAM read (about 220 ps at
+typical) followed by the link address or the class reload.
+
+The class increment crosses the block in one cycle. The arrival is checked
+in the lane register's cycle and the class in the east half is raised at its
+end, which the 18-cycle latency needs for arrivals in slot cycle 5.
+
+6. Floorplan
+============
+
+6.1 Outline
+-----------
+
+The core is a rectangle 1.5 times taller than wide at 48% utilization of the
+synthesized cells and the twelve memories. The memories take
+12 x 8.36 x 33.6 = 3,371 um2. With the planned 6,300 um2 of standard cells the
+core is about 20,200 um2, or 116 x 174 um. The floorplan script computes the
+outline from the synthesized netlist, and the figure is fixed at RTL freeze.
+
+6.2 Regions
+-----------
+
+The regions are placed along the data flow, from the arrival pins on the
+west edge to the configuration and departure pins on the east edge.
+
+===================  ===========================================================
+Region               Contents
+===================  ===========================================================
+West half            Four memory rows from the north edge down. Row g holds
+                     queue-table banks 2g and 2g+1 and link bank g, mirrored so
+                     that their pins face east into channels for their
+                     controllers and hold buffers. Lane g's arrival and credit
+                     pins are on the west edge at the row's height.
+East half            The matcher, laid out by the placer as a 32 x 32 array,
+                     with the configuration and departure registers along the
+                     east edge and departure lane g at row g's height
+South band           The bus pipeline, stage 1 near one third and stage 2 near
+                     two thirds of the width. Clock, reset and scan pins
+North-east corner    Control port pins, ``sch_ctl_port`` and ``sch_regs``
+===================  ===========================================================
+
+The four memory rows take 4 x 33.6 = 134.4 um of the 174 um core height,
+which leaves about 40 um for the bus band in the south.
+
+6.3 Pins
+--------
+
+Pins are placed by interface. The bus pins use M4 and M6 at one-track
+spacing. At the M4 pitch of 48 nm and the M6 pitch of 64 nm the 513 pins of
+one edge take about 16 um when split between the two layers. The remaining
+west pins (arrivals and credits, 190) and east pins (configuration,
+departures and crossbar status, 382) are spread over their rows' height.
+
+7. Power grid
+=============
+
+The grid has M1 and M2 followpins, an M5 and M6 mesh, M5 straps over each
+memory to its M4 supply stripes, M7 straps, and an M8 and M9 mesh carrying
+the block's supply pins. The memory Liberty charges 1.345 pJ per edge on each
+of its two clock pins, 4.3 mW at 800 MHz, and sign-off adds the specified
+2.0 mW, so the grid is sized for 6.4 mW per memory, 77 mW in the west half.
+The static drop limit is 3% of the supply per rail.
+
+8. Scan
+=======
+
+Every flip-flop is a scan flip-flop. Eight chains run on ``clk_core`` and one
+on ``clk_ctl``, stitched by location after global placement, and no chain ends
+on the first stage of a synchronizer. The scan ports stand in the RTL with
+``scan_out`` tied low until stitching.
