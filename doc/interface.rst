@@ -106,7 +106,9 @@ A core reset alone does the following.
   discarded.
 * ``cr_ready`` falls within three cycles of ``rst_core_n`` falling. A line
   card must clear its credit count to zero while ``cr_ready`` is low and must
-  not send. The initial credits that follow the ready flag (section 8) are
+  stop sending within 128 cycles of its fall. ``cr_ready`` stays low for at
+  least 177 cycles (the minimum reset and the sweep), so every arrival sent
+  before the line card reacts is dropped without a credit. The initial credits that follow the ready flag (section 8) are
   then its only credits, so it never holds more than 16.
 * The pass-through bus drops the beats in its two stages. Its data registers
   keep their contents (3.4).
@@ -463,8 +465,9 @@ Several grants to one input                         One is accepted by its point
 12. Integration rules
 =====================
 
-* Line cards clear their credit counts while ``cr_ready`` is low and start
-  from the initial credits.
+* Line cards clear their credit counts while ``cr_ready`` is low, stop
+  sending within 128 cycles of its fall, and start again from the initial
+  credits.
 * The crossbar applies ``xb_cfg_en`` and ``xb_cfg_sel`` for the eight cycles
   that start with ``xb_cfg_valid``.
 * ``scan_en`` is low in functional mode, and ``scan_out`` is not used there.
