@@ -128,3 +128,21 @@ the testbench runs (``+test=NAME``).
        arrives and holds ``ctl_ack`` itself until ``ctl_req`` falls. The
        minimum core reset outlasts that exchange.
      - ``control``, ``resets``
+   * - M1
+     - Found by the credit-message model. Skips in a repeating three-slot
+       pattern (a skipped slot with only output 0 ready, then a slot with only
+       output 0 ready, then one with both) let VOQ(0,0) win only in skipped
+       slots, so in the base revision it never departs.
+     - medium
+     - No fix in the base revision, whose skip advances the pointers as the
+       requirements state. The ECO revision holds the pointers on a skip and
+       serves the VOQ within two slots.
+     - Credit-message model, both revisions
+   * - M2
+     - Found by the credit-message model. A line card that keeps sending long
+       after ``cr_ready`` falls can have a stale arrival accepted after the
+       ready flag returns, and its credit count no longer balances.
+     - medium
+     - Line cards stop sending within 128 cycles of ``cr_ready`` falling,
+       which stays low for at least 170 cycles.
+     - Credit-message model, ``resets``

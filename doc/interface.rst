@@ -107,13 +107,16 @@ A core reset alone does the following.
 * ``cr_ready`` falls within three cycles of ``rst_core_n`` falling. A line
   card must clear its credit count to zero while ``cr_ready`` is low and must
   stop sending within 128 cycles of its fall. ``cr_ready`` stays low for at
-  least 177 cycles (the minimum reset and the sweep), so every arrival sent
+  least 170 cycles (the minimum reset and the sweep), so every arrival sent
   before the line card reacts is dropped without a credit. The initial credits that follow the ready flag (section 8) are
   then its only credits, so it never holds more than 16.
 * The pass-through bus drops the beats in its two stages. Its data registers
   keep their contents (3.4).
 * A control access that the requester has not yet had acknowledged waits and
-  is performed once the core leaves reset. An access that has been
+  is performed once the core leaves reset. The core's request synchronizer
+  and acknowledge are reset, so an access that the core performed just before
+  the reset, and whose acknowledge the control side had not yet seen, is
+  performed again after it and acknowledged once. An access that has been
   acknowledged is never performed again (section 10).
 
 3.2 Control reset
@@ -351,8 +354,10 @@ that sets the ready flag. If the sum is nonzero, ``cr_credit[i]`` is high in
 the next cycle and the count becomes the sum less one. The initial credits
 therefore appear in the 16 cycles from the first ready slot cycle 0.
 
-``cr_slot_start`` is high in every slot cycle 0 out of reset. ``cr_ready`` is
-low in reset and until the ready flag is set.
+``cr_slot_start`` is high in every slot cycle 0. ``cr_ready`` shows the ready
+flag. Like every output register, both take their reset values at the end of
+the first cycle in reset (3.1), so in that one cycle they still show their
+previous values. ``xb_cfg_valid`` follows the same rule.
 
 9. Pass-through bus
 ===================
