@@ -1,0 +1,223 @@
+.. ----------------------------------------------------------------------------
+.. checks.rst
+.. Project checks beyond the sign-off command
+.. ----------------------------------------------------------------------------
+
+==============================
+Arrowroot-SCH Project Checks
+==============================
+
+1. Scope
+========
+
+The sign-off command judges the function, logic, timing and layout of
+``arrowroot_sch``. Four short scripts of the project cover what it does not
+measure: that no control output is unknown after reset, that every scan chain
+shifts in its recorded order, that SLVT cells stay within their share, and
+that the pass-through bus crosses with two register stages at the planned
+places. Each script prints one closing line, ``PASS`` or ``FAIL``, and exits
+non-zero on a failure.
+
+The make targets are listed in the table. The run times are for the full
+design on one thread.
+
+=================  ======================================  ==============================  ========
+Target             Script                                  Input                           Run time
+=================  ======================================  ==============================  ========
+``fourstate``      ``scripts/fourstate.sh``                ``rtl/*.sv``                    2 s
+``scan-shift``     ``scripts/scan_shift.sh``               placed database, chain files    3 min
+``slvt-share``     ``scripts/slvt_share.tcl``              final or placed database        2 s
+``bus-stages``     ``scripts/bus_stages.tcl``              final or placed database        2 s
+=================  ======================================  ==============================  ========
+
+``make checks`` runs all four. Every target has a companion ending in
+``-fails`` that runs the script on a bad input from ``tests/cases/`` and
+passes only if the script fails with the expected message. ``make
+checks-fail`` runs all four companions.
+
+The database is ``6_final.odb`` of the flow when it exists, else
+``3_place.odb`` (``CHECKS_DATABASE`` overrides it). ``make place`` runs first
+only when the database is missing, so an existing one is checked as it stands.
+
+A check that cannot run fails. A missing tool, file, chain or port, a line of
+a chain file that cannot be read, a compile error, a crash and a time-out all
+end in ``FAIL`` with the cause.
+
+2. Four-state reset simulation
+==============================
+
+2.1 Method
+----------
+
+Icarus Verilog (``-g2012``, four-state) simulates the RTL with the register
+file model from ``tb/models`` and the ASAP7 ``ICGx1`` model of the PDK. The
+bench ``scripts/fourstate_tb.sv`` is its own and leaves every flip-flop at X
+from power-up. Both resets are low from time zero, ``rst_core_n`` for exactly
+48 ``clk_core`` cycles and ``rst_ctl_n`` for exactly 4 ``clk_ctl`` cycles, the
+minimum lengths of the Arrowroot-SCH Interface Specification, section 3.3.
+``clk_ctl`` starts 3.3 ns off the ``clk_core`` grid.
+
+After the resets the bench idles until ``cr_ready`` rises and 40 cycles more,
+reads ``ID``, then sends 12 slots of arrivals on all four lanes (one per input
+per slot, to a rotating output), a bus beat every second cycle and one slot
+skip. It writes ``OUTPUT_ENABLE``, reads ``ARRIVAL_COUNT`` and idles 100
+cycles. About 600 ``clk_core`` and 70 ``clk_ctl`` cycles are checked.
+
+2.2 Checked outputs
+-------------------
+
+Each output is sampled at every falling edge of its clock, from the third
+rising edge in reset onwards. Two edges pass the reset synchronizer and the
+third loads the reset values, so from then on every output must be 0 or 1.
+The table lists the outputs.
+
+=================================================================  ========  ===========================================
+Output                                                             Clock     Checked
+=================================================================  ========  ===========================================
+``cr_credit``, ``cr_slot_start``, ``cr_ready``, ``bus_out_valid``  core      every cycle from the third edge in reset
+``xb_cfg_valid``, ``xb_cfg_en``, ``xb_cfg_sel``, ``dep_valid``     core      every cycle from the third edge in reset
+``ctl_ack``, ``ctl_rdata``                                         control   every cycle from the third edge in reset
+``bus_out_data``, ``dep_desc``                                     core      never, no reset by design (section 3.4)
+``scan_out``                                                       scan      never, defined only in shift mode
+=================================================================  ========  ===========================================
+
+2.3 Failure and limits
+----------------------
+
+The check fails on any X or Z sample, on an RTL assertion (``$error``), when
+``cr_ready`` does not rise within 400 cycles of reset release, when an access
+gets no acknowledge within 20 ``clk_ctl`` cycles, when the traffic produces no
+departure, credit, bus beat or configuration, or after 300 s. If Icarus cannot
+parse the RTL, its messages name the file, line and construct.
+
+RTL simulation is X-optimistic. An ``if`` or ``case`` on an unknown value takes
+the ``else`` or ``default`` branch, so a register that lost its reset but is
+loaded through such a branch can look defined here. The sign-off gate-level
+runs from random and all-ones starts cover that case. Only one reset sequence
+is run, both resets together from power-up.
+
+The bad input ``tests/cases/fourstate_slot_start_no_reset.patch`` removes the
+reset of ``cr_slot_start``. ``make fourstate-fails`` applies it to a copy of
+``rtl/`` in ``build/checks`` and expects ``cr_slot_start`` to be reported
+unknown at ``clk_core`` cycle 3.
+
+3. Scan shift simulation
+========================
+
+3.1 Method
+----------
+
+OpenROAD writes the netlist of ``3_place.odb``, which holds the nine stitched
+chains. Icarus simulates it with the PDK's cell models, whose RVT text serves
+the LVT and SLVT cells under their own names because the three have the same
+functions. ``scan_en`` is 1, and ``clk_core`` and ``clk_ctl`` run from one
+10 ns source. The chain lengths and orders are read from ``chains.txt`` and
+``chain_N.txt`` in the flow's scan folder.
+
+Every chain gets its own phase of the 16-bit maximal-length sequence of
+x^16 + x^14 + x^13 + x^11 + 1 and is shifted for 1,328 edges (the longest
+chain plus 20). Each SDFH inverts, so the flip-flop at position p holds the
+bit applied p - 1 edges earlier, inverted p times.
+
+3.2 Checks
+----------
+
+The simulation checks the following.
+
+=============================  ================================================================
+Item                           Rule
+=============================  ================================================================
+Coverage                       The chain files hold exactly the SDFH cells of the netlist
+Chain count                    Nine chains, 0 to 7 on ``clk_core`` and 8 on ``clk_ctl``
+Scan output before length L    ``scan_out[k]`` is X after each of the first L - 1 edges
+Scan output from length L on   ``scan_out[k]`` equals the input of L - 1 edges before, inverted
+                               when L is odd, after every edge
+Order                          In the last 20 edges every flip-flop's QN equals the value due at
+                               its position in the order file
+=============================  ================================================================
+
+A broken or shortened link changes the first defined output or the sequence.
+Two flip-flops that trade places keep the length and the scan output of their
+chain, so only the order check finds them. Any
+run of 17 bits of the sequence occurs once per period and never as the
+complement of another, so two positions always differ within the 20 edges.
+
+3.3 Failure and limits
+----------------------
+
+The check fails on any mismatch, a count that differs, or after 1,200 s of
+simulation. The chain files are written at global placement, so a global
+placement run without the later placement steps leaves them out of step with
+``3_place.odb``, and the check then fails until ``make place`` has run. The simulation has zero delay. On a database with a clock tree, a
+flip-flop whose clock arrives later than its neighbour's data could take two
+bits in one edge, which fails the check and never passes it. Capture mode and
+the clock-gate enables in functional mode are not simulated.
+
+Two bad inputs edit the database before the netlist is written.
+``tests/cases/scan_cells_swapped.tcl`` swaps positions 600 and 601 of chain 3,
+and ``tests/cases/scan_link_broken.tcl`` leaves the scan input of position 700
+of chain 5 open. ``make scan-shift-fails`` simulates both in one run and
+expects an order failure at position 600 or 601 of chain 3 and an unknown
+``scan_out[5]`` after edge 1,308.
+
+4. SLVT share
+=============
+
+The script counts the standard-cell instances by threshold from the master
+name (``_L``, ``_R`` or ``_SL``). Well taps, fillers, decaps, endcaps and
+macros carry no logic or no threshold and are left out of the count, which
+gives the higher of the two readings of the share. A cell of no known
+threshold stops the check.
+
+The limit is 30% (``SLVT_LIMIT``), the base revision's own target, which
+leaves two points under the requirement's 32% for the ECO. For the ECO
+revision the limit is 32% (``SLVT_LIMIT=32``). The check fails when the share
+is above the limit.
+
+The bad input ``tests/cases/slvt_all_swapped.tcl`` moves every logic cell to
+its SLVT master in memory. ``make slvt-share-fails`` expects the check to fail.
+
+5. Pass-through bus stages
+==========================
+
+5.1 Structure
+-------------
+
+For each of the 513 bus bits the script traces forward from ``bus_in_*``
+through combinational cells to the next registers, then from the output of
+each stage in turn. Scan inputs and scan outputs are not bus loads. The rules
+are given in the table.
+
+=====================  ========================================================================
+Segment                Rule
+=====================  ========================================================================
+Pin to stage 1         Reaches the D pin of exactly one flip-flop and nothing else
+Stage 1 to stage 2     Reaches the D pin of exactly one other flip-flop and nothing else
+Stage 2 to pin         Reaches only the ``bus_out_*`` port of the same bit
+Data bits, passed      Cells of one input only (buffers and inverters)
+Valid bit, passed      Any combinational cell, and clock-gate enables may be loads
+Registers              Each of the 1,026 registers serves one bit and one stage
+=====================  ========================================================================
+
+Inverters are passed because an SDFH has only ``QN``, so each data stage has
+one. The valid bit carries the reset gating and feeds the clock-gate enables of
+the data, so its segments may hold logic, but still exactly one register each.
+
+5.2 Placement
+-------------
+
+The x coordinate of each register is its centre relative to the core's west
+edge. The mean over each stage, divided by the core width, must lie within
+0.10 of 1/3 for stage 1 and of 2/3 for stage 2. The script also prints the
+smallest and largest x of each stage.
+
+5.3 Failure
+-----------
+
+The check fails on any broken rule above. Two bad inputs are edits of the
+database in memory. ``tests/cases/bus_stage_bypassed.tcl`` moves the loads of
+the stage-2 register of bit 100 to its stage-1 register, and
+``tests/cases/bus_stage1_moved.tcl`` places every stage-1 register at the east
+edge. ``make bus-stages-fails`` expects the first to be reported as
+``bus_out_data[100]`` reached from stage 1 and the second as stage 1 lying at
+0.9 of the width or more.
