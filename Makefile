@@ -1,0 +1,139 @@
+# ----------------------------------------------------------------------------
+# Makefile
+# Build, flow and check targets of arrowroot_sch
+# ----------------------------------------------------------------------------
+
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := place
+
+# ----------------------------------------------------------------------------
+# Physical flow
+# ----------------------------------------------------------------------------
+
+FLOW_HOME  ?= /opt/orfs/flow
+FLOW_DIR   ?= build/flow
+FLOW_CORES ?= 8
+RTL_FILES  ?= rtl/*.sv
+RTL_SOURCES := $(sort $(wildcard $(RTL_FILES)))
+
+FLOW_WORK    := $(abspath $(FLOW_DIR))
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/arrowroot_sch/base
+FLOW_LOGS    := $(FLOW_WORK)/logs/asap7/arrowroot_sch/base
+FLOW_STAMPS  := $(FLOW_WORK)/stamps
+
+# The platform resets DONT_USE_CELLS after the design settings are read, so
+# the list is given on the command line. DFFHQx4 has no scan equivalent.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+        FLOW_HOME=$(FLOW_HOME) \
+        DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+        PROJECT_ROOT=$(CURDIR) \
+        WORK_HOME=$(FLOW_WORK) \
+        NUM_CORES=$(FLOW_CORES) \
+        RTL_FILES="$(abspath $(RTL_SOURCES))" \
+        DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+STAGE := flow/stage.sh $(FLOW_STAMPS)
+
+FLOOR_HOOKS := flow/floorplan.tcl flow/pins.tcl flow/macros.tcl \
+               flow/pdn.tcl flow/scan_swap.tcl
+
+.PHONY: netlist synth floorplan global-place place synth-count
+
+netlist:
+	$(STAGE) netlist - $(FLOW_RESULTS)/1_2_yosys.v \
+	  $(RTL_SOURCES) flow/config.mk@Design flow/config.mk@Synthesis \
+	  -- $(ORFS) do-yosys-canonicalize do-yosys
+
+# The constraints join the netlist here, so that a change to them alone
+# does not repeat the mapping.
+synth: netlist
+	cp constraints/func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(STAGE) synth netlist $(FLOW_RESULTS)/1_synth.odb \
+	  constraints/func.sdc \
+	  -- $(ORFS) do-1_synth
+
+floorplan: synth
+	$(STAGE) floorplan synth $(FLOW_RESULTS)/2_floorplan.odb \
+	  $(FLOOR_HOOKS) flow/config.mk@Design flow/config.mk@Floorplan \
+	  -- $(ORFS) do-floorplan
+
+global-place: floorplan
+	$(STAGE) global-place floorplan $(FLOW_RESULTS)/3_3_place_gp.odb \
+	  flow/scan_stitch.tcl flow/config.mk@Design flow/config.mk@Placement \
+	  -- $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+place: global-place
+	$(STAGE) place global-place $(FLOW_RESULTS)/3_place.odb \
+	  flow/connect_supplies.tcl flow/config.mk@Design flow/config.mk@Placement \
+	  -- $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Per-unit instance count from a hierarchical mapping of the same sources
+synth-count: netlist
+	cd $(FLOW_WORK) && \
+	  LIB_FILES="$$($(ORFS) -s print-LIB_FILES | sed 's/^LIB_FILES: //')" \
+	  DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	  CANONICAL=$(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil \
+	  yosys -q -c $(CURDIR)/flow/synth_count.tcl -l synth_count.log
+
+# ----------------------------------------------------------------------------
+# Flow checks
+# ----------------------------------------------------------------------------
+
+CHECK_RUN := $(ORFS) run CHECK_SYNTH_DATABASE=$(FLOW_RESULTS)/1_synth.odb
+
+.PHONY: ci-flow check-placed check-floorplan check-floorplan-fails
+
+# Synthesis through global placement, then the flow and floorplan checks
+ci-flow: global-place
+	$(MAKE) --no-print-directory -k check-placed check-floorplan \
+	  CHECK_DATABASE=$(FLOW_RESULTS)/3_3_place_gp.odb CHECK_LEGALIZE=1
+
+CHECK_DATABASE ?= $(FLOW_RESULTS)/3_place.odb
+CHECK_LEGALIZE ?= 0
+
+check-placed:
+	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl \
+	  RUN_LOG_NAME_STEM=check_placed CHECK_DATABASE=$(CHECK_DATABASE) \
+	  CHECK_LEGALIZE=$(CHECK_LEGALIZE)
+
+check-floorplan:
+	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan CHECK_DATABASE=$(CHECK_DATABASE) \
+	  CHECK_LEGALIZE=$(CHECK_LEGALIZE)
+
+# The check must reject a database with one arrival pin on the east edge
+check-floorplan-fails:
+	if $(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	     RUN_LOG_NAME_STEM=check_floorplan_fails CHECK_DATABASE=$(CHECK_DATABASE) \
+	     CHECK_EDIT=$(CURDIR)/tests/cases/pin_on_wrong_edge.tcl; then \
+	  echo "check-floorplan-fails: the moved pin was not found"; exit 1; \
+	fi
+	grep -q 'FAIL port arr_valid\[0\] is on the east edge, not west' \
+	  $(FLOW_LOGS)/check_floorplan_fails.log
+	@echo "check-floorplan-fails: the moved pin was rejected as expected"
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+.PHONY: report-placed ir-estimate
+
+# Setup at SS, hold at FF, the five worst paths and the threshold mix
+report-placed:
+	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/flow/report_placed.tcl \
+	  RUN_LOG_NAME_STEM=report_placed CHECK_DATABASE=$(CHECK_DATABASE)
+
+# Static drop of the grid with 6.4 mW on every register file
+ir-estimate:
+	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/flow/ir_estimate.tcl \
+	  RUN_LOG_NAME_STEM=ir_estimate CHECK_DATABASE=$(CHECK_DATABASE)
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and sign-off
+# ----------------------------------------------------------------------------
+
+# Each later stage starts from 3_place.odb through flow/stage.sh in the same
+# way, with its hooks and its section of flow/config.mk as inputs.

@@ -1,0 +1,25 @@
+Run table
+=========
+
+Each row is one run of the flow on the complete RTL. Setup is at SS with
+maximum RC estimates and hold at FF, both with ideal clocks, scan
+flip-flops, clock gates, 5% OCV and the specified uncertainty. Every figure
+rests on the typical-only register-file model, so it is an estimate. DRC
+is counted only once a run is routed.
+
+.. table:: Runs
+
+   ===  ===========  ========  ========  ========  ========  ========  ===  ========  =========
+   Run  Stage        WNS (ps)  TNS (ps)  Hold WNS  Hold TNS  GP over-  DRC  Core      Placed
+                                         (ps)      (ps)      flow           (um2)     area (um2)
+   ===  ===========  ========  ========  ========  ========  ========  ===  ========  =========
+   P1   placement    +127.4    0         -10.9     -2,204    not kept  --   23,692    12,413
+   P4   placement    +171.9    0         -11.4     -2,249    0.099     --   23,617    12,366
+   P5   placement    +171.9    0         -11.4     -2,249    0.099     --   23,617    12,366
+   ===  ===========  ========  ========  ========  ========  ========  ===  ========  =========
+
+P2 and P3 were rebuilt on RTL edits of ``sch_request`` and
+``sch_rr_arbiter`` and were not reported. P4 and P5 are described in the
+record Placement at full size. P5 differs from P4 only in the supply
+connection of repair buffers. Hold is repaired after the clock tree is built, so the
+placed hold figures are not a target.
