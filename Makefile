@@ -38,6 +38,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 STAGE := flow/stage.sh $(FLOW_STAMPS)
 
 FLOOR_HOOKS := flow/floorplan.tcl flow/pins.tcl flow/macros.tcl \
+               flow/post_floorplan.tcl flow/bus_regions.tcl \
                flow/pdn.tcl flow/scan_swap.tcl
 
 .PHONY: netlist synth floorplan global-place place synth-count
@@ -136,4 +137,30 @@ ir-estimate:
 # ----------------------------------------------------------------------------
 
 # Each later stage starts from 3_place.odb through flow/stage.sh in the same
-# way, with its hooks and its section of flow/config.mk as inputs.
+# way, with its hooks and its section of the settings as inputs.
+-include flow/later.mk
+
+include flow/checks.mk
+
+# ----------------------------------------------------------------------------
+# Function and models
+# ----------------------------------------------------------------------------
+
+.PHONY: bench model
+
+bench:
+	signoff run signoff/arrowroot_sch.toml --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/function
+
+# Murphi models, outside CI (Debian package rumur)
+model:
+	$(MAKE) -C model
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+.PHONY: ci
+
+ci:
+	scripts/ci.sh

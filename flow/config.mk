@@ -48,7 +48,7 @@ export SYNTH_ARGS             = -noabc
 
 export PRE_FLOORPLAN_TCL      = $(PROJECT_ROOT)/flow/floorplan.tcl
 export FOOTPRINT_TCL          = $(PROJECT_ROOT)/flow/pins.tcl
-export POST_FLOORPLAN_TCL     = $(PROJECT_ROOT)/flow/scan_swap.tcl
+export POST_FLOORPLAN_TCL     = $(PROJECT_ROOT)/flow/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL    = $(PROJECT_ROOT)/flow/macros.tcl
 export PDN_TCL                = $(PROJECT_ROOT)/flow/pdn.tcl
 

@@ -7,8 +7,7 @@ Synthesis instance count
 The complete RTL was mapped at the slow corner with LVT, RVT and SLVT cells
 and DFFHQx4 excluded. The flat netlist that the flow places holds 63,944
 instances with 11,267 um2 of cell and macro area, against the estimate of
-about 46,000 instances and 9,700 um2 in the Arrowroot-SCH Architecture
-(sections 4 and 9). SLVT takes 8,402
+about 46,000 instances and 9,700 um2 in the design plan (sections 2 and 6.1). SLVT takes 8,402
 instances (13.1%). The twelve register files are counted as one instance
 each.
 
