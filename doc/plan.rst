@@ -213,3 +213,30 @@ Every flip-flop is a scan flip-flop. Eight chains run on ``clk_core`` and one
 on ``clk_ctl``, stitched by location after global placement, and no chain ends
 on the first stage of a synchronizer. The scan ports stand in the RTL with
 ``scan_out`` tied low until stitching.
+
+9. Timing exceptions
+====================
+
+Every exception in the constraints is listed below with the reason that
+makes it safe. None covers a path between two registers of one clock.
+
+==========================================  ==============================================================
+Exception                                   Reason
+==========================================  ==============================================================
+Maximum delay 1,250 ps and no hold check    Each pin drives only the first stage of its own two-stage
+from ``rst_core_n`` and ``rst_ctl_n``       synchronizer. A hold miss there can only move the sampled
+                                            edge by one cycle, which the second stage absorbs and the
+                                            minimum reset length covers. The sign-off crossings check
+                                            confirms that each pin reaches only that chain.
+Maximum delay 1,250 ps and no hold check    The request and acknowledge levels enter two-stage
+into the two synchronizer first stages      synchronizers of the receiving clock.
+Maximum delay 1,250 ps and no hold check    The control side holds address, write flag and write data
+from the held control operands to           while the request is up, and the core samples them two
+``clk_core``                                synchronizer stages after the request level.
+Maximum delay 1,250 ps and no hold check    The core loads the read data at the edge that raises the
+from the core read data to ``clk_ctl``      acknowledge and holds it until the next access, so the
+                                            control side samples it only after the acknowledge has
+                                            passed its synchronizer. The testbench reads every register
+                                            with both clocks running and compares the data.
+Case analysis on ``scan_en``                0 in ``func`` and 1 in ``shift``, the two modes' definition
+==========================================  ==============================================================

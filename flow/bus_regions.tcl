@@ -15,13 +15,19 @@ set core_left   [$core xMin]
 set core_bottom [$core yMin]
 set core_width  [expr {[$core xMax] - $core_left}]
 
-set fence_width  [expr {int(14.0 * $dbu)}]
-set fence_height [expr {int(40.0 * $dbu)}]
-set fence_bottom [expr {$core_bottom + int(2.0 * $dbu)}]
+# Fence edges fall on the site and row grid so that the legalizer sees
+# whole sites inside them.
+set row [lindex [$block getRows] 0]
+set site_width [[$row getSite] getWidth]
+set row_height [[$row getSite] getHeight]
+
+set fence_width  [expr {int(20.0 * $dbu / $site_width) * $site_width}]
+set fence_height [expr {int(44.0 * $dbu / $row_height) * $row_height}]
+set fence_bottom [expr {$core_bottom + 8 * $row_height}]
 
 foreach {stage fraction} {u_bus_stage1 0.3333 u_bus_stage2 0.6667} {
   set centre [expr {$core_left + int($fraction * $core_width)}]
-  set left   [expr {$centre - $fence_width / 2}]
+  set left   [expr {$core_left + (($centre - $fence_width / 2 - $core_left) / $site_width) * $site_width}]
 
   set region [odb::dbRegion_create $block ${stage}_fence]
   $region setRegionType EXCLUSIVE
