@@ -15,6 +15,7 @@ is counted only once a run is routed.
    ===  ===========  ========  ========  ========  ========  ========  ===  ========  =========
    P1   placement    +127.4    0         -10.9     -2,204    not kept  --   23,692    12,413
    P4   placement    +171.9    0         -11.4     -2,249    0.099     --   23,617    12,366
+   P6   placement    +118.3    0         -10.7     -2,116    not kept  --   23,617    12,426
    P5   placement    +171.9    0         -11.4     -2,249    0.099     --   23,617    12,366
    ===  ===========  ========  ========  ========  ========  ========  ===  ========  =========
 
@@ -23,3 +24,6 @@ P2 and P3 were rebuilt on RTL edits of ``sch_request`` and
 record Placement at full size. P5 differs from P4 only in the supply
 connection of repair buffers. Hold is repaired after the clock tree is built, so the
 placed hold figures are not a target.
+
+P6 adds the bus-stage fences (record Bus stage fences) and is the placed
+design of commit ``f3594f6`` and later.

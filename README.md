@@ -8,17 +8,53 @@ eight-cycle slot, issues it as the crossbar configuration, sends four
 departure descriptors per cycle and returns per-input credits. A 513-bit
 cell-buffer bus crosses the block in two pipeline stages.
 
-LAYOUT_PICTURE
+![Placed layout: register-file columns in the west, matcher in the east, bus-stage fences in the south band](runs/arrowroot_sch_placed.png)
+
+Placed design of run P6: the three register-file columns hold the four
+memory rows in the west, the matcher fills the east half, and the two
+bus-stage fences sit in the south band.
 
 ## Status
 
-STATUS_TEXT
+The block is **not signed off**. The full-size RTL passes its testbench,
+coverage and mutants, and the design is placed at 1.25 ns on its floorplan
+with positive setup slack at the slow corner. The clock tree, routing, GDS
+and the full `signoff` run are not yet part of the landed flow, so every
+layout, IR, DRC and LVS item of sign-off is open. RTL freeze is not yet
+declared. The figures below come from commit `f3594f6` and the runs named
+in the table (run records in `runs/`).
+
+Open items:
+
+* Clock tree, routing, GDS, hand-off views and the full sign-off run.
+* The early sign-off run lists the scan ports' budgets in functional mode and
+  the functional ports' budgets in shift mode as pending, because the locked
+  limits give each group a budget in one mode only (`signoff/pending`).
+* The base revision lets a VOQ starve under a repeating pattern of skipped
+  slots (design review M1). The ECO revision, which holds the pointers on a
+  skip, fixes it and is not yet built.
+* Some mutants survive other draws than the default one (design review and
+  verification record).
 
 The table compares the targets with the measured figures. Every figure that
 rests on the register files is an estimate, because they have only a typical
 Liberty view.
 
-TARGET_TABLE
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Sustained throughput | at least 3,276 Gb/s | 3,276.8 Gb/s | bench run `workload` |
+| Arrival to configuration | at most 19 cycles | 18 cycles | bench run `latency` |
+| Setup at SS, placed, `func` | within 62 ps of 1.25 ns | +118.3 ps | run P6 |
+| Setup and hold at SS and FF, routed | no negative slack | not yet measured | |
+| Starting utilization, aspect | 48%, 1.5 | 48.0%, 1.500 | run P6 |
+| Core outline | fixed at RTL freeze | 125.5 x 188.2 um | run P6 |
+| SLVT share | at most 32% (base 30%) | 7.7% | run P6 |
+| Static IR drop per rail | at most 3% | 1.6% VDD, 1.4% VSS (estimate at placement) | `make ir-estimate`, run P4 |
+| Routing layers | M1 to M7 | M1 to M7 (settings) | floorplan check |
+| Line and branch coverage | at least 90% | 99.5%, 98.7% | `make bench` |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `make bench` |
+| Synthesized instances | 100,000 planned size | 63,944 | run P5 |
+| DRC, LVS, antennas | clean | not yet run | |
 
 ## Documents
 
