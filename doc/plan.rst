@@ -108,7 +108,8 @@ entry per cycle for their enqueues.
 The link depth is the sizing parameter ``LINK_DEPTH``. It is 128 (16 cells
 per input). The 64-row fallback does not shorten the west column, because the
 33.6 um queue-table banks share each row, so it is kept only as an option for
-the trial placement.
+the trial placement. The trial placement (run P4) fitted the four rows with
+53 um of core height to spare below them, so ``LINK_DEPTH`` stays 128.
 
 5. Timing budgets
 =================

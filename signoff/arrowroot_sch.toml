@@ -6,6 +6,11 @@
 include = "signoff/arrowroot_sch.limits.toml"
 design  = "design.json"
 
+[files]
+synth = "build/flow/results/asap7/arrowroot_sch/base/1_2_yosys.v"
+odb   = "build/flow/results/asap7/arrowroot_sch/base/6_final.odb"
+gds   = "build/flow/results/asap7/arrowroot_sch/base/6_final.gds"
+
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
