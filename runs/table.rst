@@ -16,6 +16,7 @@ is counted only once a run is routed.
    P1   placement    +127.4    0         -10.9     -2,204    not kept  --   23,692    12,413
    P4   placement    +171.9    0         -11.4     -2,249    0.099     --   23,617    12,366
    P6   placement    +118.3    0         -10.7     -2,116    not kept  --   23,617    12,426
+   F1   global rte   +83.0     0         +13.1     0         0         --   23,617    --
    P5   placement    +171.9    0         -11.4     -2,249    0.099     --   23,617    12,366
    ===  ===========  ========  ========  ========  ========  ========  ===  ========  =========
 
@@ -27,3 +28,7 @@ placed hold figures are not a target.
 
 P6 adds the bus-stage fences (record Bus stage fences) and is the placed
 design of commit ``f3594f6`` and later.
+
+F1 is the first pass through the clock tree and global route (record First
+full pass). Its setup and hold figures are from the clock-tree stage with
+propagated clocks; detailed routing did not complete.

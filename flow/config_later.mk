@@ -1,0 +1,49 @@
+# ----------------------------------------------------------------------------
+# config_later.mk
+# OpenROAD flow settings from clock tree to GDS
+# ----------------------------------------------------------------------------
+
+include $(PROJECT_ROOT)/flow/config.mk
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export LAYER_PARASITICS_FILE  = $(PROJECT_ROOT)/flow/cts_wire_rc.tcl
+
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export SRAM_CLOCK_BUFFER      = BUFx12_ASAP7_75t_L
+
+# The stock repair after the tree runs before the port budgets can refer
+# to the built tree, so it is skipped and run again from the hook.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/cts_prepare.tcl
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/cts_repair.tcl
+export TREE_SDC_FILE          = $(PROJECT_ROOT)/constraints/func.sdc
+
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 15
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_ROOT)/flow/route_sram_pins.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+export PRE_DETAIL_ROUTE_TCL   = $(PROJECT_ROOT)/flow/route_fill.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL   = $(PROJECT_ROOT)/flow/final_layer_rc.tcl
+export POST_FINAL_REPORT_TCL  = $(PROJECT_ROOT)/flow/final_corners.tcl
+
+# The register-file macros have no layout, so the merge keeps them empty
+export GDS_ALLOW_EMPTY        = fake.*

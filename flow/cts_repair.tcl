@@ -1,0 +1,166 @@
+# ----------------------------------------------------------------------------
+# cts_repair.tcl
+# SRAM clock taps, clocked constraints and repair
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [[$db getTech] getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Leaf buffers of the register tree
+# ----------------------------------------------------------------------------
+
+# Buffers are followed down from the clock port. Clock gates and inverters
+# end the walk, so a tap is never behind a gate or of the wrong polarity.
+proc register_leaves {root} {
+  set leaves {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} continue
+        lappend next $output
+        foreach load [$output getITerms] {
+          set load_master [[$load getInst] getMaster]
+          if {[$load_master isSequential] && ![string match ICG* [$load_master getName]]} {
+            lappend leaves $inst
+            break
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $leaves
+}
+
+# Input net of the leaf buffer nearest a point
+proc leaf_tap {leaves x y} {
+  set nearest ""
+  set best 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $leaf
+      set best $distance
+    }
+  }
+  return [list [[$nearest findITerm A] getNet] $nearest $best]
+}
+
+set ::leaves_of {}
+proc leaves_below {root} {
+  global leaves_of
+  set name [$root getName]
+  if {![dict exists $leaves_of $name]} {
+    set leaves [register_leaves $root]
+    if {![llength $leaves]} {
+      error "cts_repair.tcl: no leaf buffer below $name"
+    }
+    dict set leaves_of $name $leaves
+  }
+  return [dict get $leaves_of $name]
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clock drivers
+# ----------------------------------------------------------------------------
+
+# Each SRAM clock pin (25 fF) gets a buffer of its own. The buffer's input
+# shares the net that feeds the nearest leaf buffer, so the pin sits at the
+# same depth as the registers around it.
+set driver_master [$db findMaster $::env(SRAM_CLOCK_BUFFER)]
+if {$driver_master eq "NULL"} {
+  error "cts_repair.tcl: no master $::env(SRAM_CLOCK_BUFFER)"
+}
+set driver_width [$driver_master getWidth]
+
+set macro_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { incr macro_count }
+}
+if {![info exists ::sram_clock_pins] || [llength $::sram_clock_pins] != 2 * $macro_count} {
+  error "cts_repair.tcl: the SRAM clock pins were not detached before the tree"
+}
+
+set index 0
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin root_name
+  set inst [$block findInst $inst_name]
+  set iterm [$inst findITerm $pin]
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  lassign [leaf_tap [leaves_below [$block findNet $root_name]] $pin_x $pin_y] tap leaf distance
+
+  # Placed just east of the macro, where its pins face the channel
+  set driver [odb::dbInst_create $block $driver_master sram_clock_buffer_$index]
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  [$driver findITerm A] connect $tap
+  [$driver findITerm Y] connect $net
+  $iterm connect $net
+  set box [$inst getBBox]
+  set x [expr {[$box xMax] + round(1.5 * $dbu)}]
+  if {$x + $driver_width > [[$block getCoreArea] xMax]} {
+    set x [expr {[$box xMin] - round(1.5 * $dbu) - $driver_width}]
+  }
+  $driver setLocation $x $pin_y
+  $driver setPlacementStatus PLACED
+
+  puts [format "SRAM clock %s/%s on %s, tapped beside %s (%.1f um)" \
+    [string map {\\ {}} $inst_name] $pin [$driver getName] [$leaf getName] \
+    [expr {double($distance) / $dbu}]]
+  incr index
+}
+global_connect
+
+# The edits above leave the placement parasitics stale, and every later
+# resizer command stops on that (EST-0104) until they are estimated again.
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Constraints on the built tree
+# ----------------------------------------------------------------------------
+
+# The port budgets count from the registers' mean clock arrival, which
+# exists only now, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(TREE_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Scan enable is released so that the shift paths (QN to SI) get hold
+# repair too. Sign-off holds it in each mode by case analysis.
+unset_case_analysis [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Repair at both corners
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+puts "Before repair:"
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_clock_skew
+
+repair_timing_helper
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+puts "After repair:"
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_clock_skew

@@ -1,0 +1,79 @@
+# ----------------------------------------------------------------------------
+# later.mk
+# Clock tree, routing, GDS and hand-off views
+# ----------------------------------------------------------------------------
+
+# Included by the Makefile, whose ORFS, STAGE and FLOW_* settings it uses.
+# The later stages read flow/config_later.mk, which includes flow/config.mk.
+
+LATER_CONFIG := flow/config_later.mk
+LATER := $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(LATER_CONFIG)
+
+VIEWS_DIR ?= build/views
+VIEWS_WORK := $(abspath $(VIEWS_DIR))
+
+CTS_HOOKS := flow/cts_wire_rc.tcl flow/cts_prepare.tcl flow/cts_repair.tcl
+
+.PHONY: cts global-route route finish gds views
+
+cts: place
+	$(STAGE) cts place $(FLOW_RESULTS)/4_cts.odb \
+	  $(CTS_HOOKS) constraints/func.sdc $(LATER_CONFIG)@Clock\ tree \
+	  -- $(LATER) do-cts
+
+global-route: cts
+	$(STAGE) global-route cts $(FLOW_RESULTS)/5_1_grt.odb \
+	  flow/route_sram_pins.tcl $(LATER_CONFIG)@Global\ route \
+	  -- $(LATER) do-5_1_grt
+
+route: global-route
+	$(STAGE) route global-route $(FLOW_RESULTS)/5_route.odb \
+	  flow/route_fill.tcl $(LATER_CONFIG)@Detailed\ route \
+	  -- $(LATER) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+finish: route
+	$(STAGE) finish route $(FLOW_RESULTS)/6_final.odb \
+	  flow/final_layer_rc.tcl flow/final_corners.tcl $(LATER_CONFIG)@Finish \
+	  -- $(LATER) do-finish
+
+gds: finish
+	$(STAGE) gds finish $(FLOW_RESULTS)/6_final.gds \
+	  -- $(LATER) do-gds
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# ASAP7 ships one extraction rule set, so both corners take the same SPEF.
+views: gds
+	mkdir -p $(VIEWS_DIR)
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/arrowroot_sch.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/arrowroot_sch.v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/arrowroot_sch_slow.spef
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/arrowroot_sch_fast.spef
+	for corner in slow fast; do \
+	  $(LATER) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner VIEWS_DIR=$(VIEWS_WORK); \
+	done
+	for mode in func shift; do \
+	  $(LATER) run RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_$$mode \
+	    VIEWS_MODE=$$mode VIEWS_DIR=$(VIEWS_WORK); \
+	done
+	for view in arrowroot_sch.lef arrowroot_sch_slow.lib arrowroot_sch_fast.lib \
+	            arrowroot_sch_func.sdc arrowroot_sch_shift.sdc; do \
+	  test -s $(VIEWS_DIR)/$$view || { echo "views: $$view was not written"; exit 1; }; \
+	done
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+
+LAYOUT_PICTURE ?= runs/arrowroot_sch_layout.png
+
+.PHONY: layout-picture
+
+layout-picture: gds
+	klayout -zz -rd gds=$(FLOW_RESULTS)/6_final.gds \
+	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  -rd png=$(LAYOUT_PICTURE) -rd width=600 -rd height=900 \
+	  -r flow/final_picture.py

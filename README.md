@@ -26,7 +26,11 @@ in the table (run records in `runs/`).
 
 Open items:
 
-* Clock tree, routing, GDS, hand-off views and the full sign-off run.
+* Clock tree, routing, GDS, hand-off views and the full sign-off run. The
+  first pass (run F1, record First full pass) built the clock tree with every
+  register-file clock pin on its own driver (setup +83 ps, hold +13 ps) and
+  routed globally without overflow, but detailed routing cannot yet connect
+  the link-bank column, so no GDS exists.
 * The early sign-off run lists the scan ports' budgets in functional mode and
   the functional ports' budgets in shift mode as pending, because the locked
   limits give each group a budget in one mode only (`signoff/pending`).
@@ -83,8 +87,8 @@ also needs Debian's `rumur`.
 | `make ci` | The test command: function checks with mutants and coverage, the flow through global placement with its checks, the early sign-off run and the own checks |
 | `make bench` | Testbench, coverage and mutants through `signoff` |
 | `make place` | Synthesis, floorplan, power grid, scan and placement in `build/flow` |
-| `make gds` | Clock tree, routing, fill and GDS |
-| `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC in `build/views` |
+| `make gds` | Clock tree, routing, fill and GDS (detailed routing does not yet complete) |
+| `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC in `build/views` (needs the GDS) |
 | `make checks` | Four-state reset simulation, scan shift, SLVT share and bus stages |
 | `make model` | Both Murphi models (outside CI) |
 
