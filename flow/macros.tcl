@@ -133,12 +133,21 @@ proc on_track_y {y_want} {
   error "macros.tcl: no row boundary puts the M4 pins on track"
 }
 
+# Columns start on the common period of the sites and the M5 tracks, where
+# each pin column lies between two M5 tracks. The grid is built around the
+# macros here, so they must not move later: a link column moved 54 nm west
+# after the grid left the sram grid's V4 vias at its pin edge, and 200
+# shorts and spacing errors on M4 that the router could not clear.
+set m5_pitch [[[[ord::get_db] getTech] findLayer M5] getPitch]
+set column_period [expr {$site_width * $m5_pitch / [gcd $site_width $m5_pitch]}]
+
 set x_start [$core xMin]
 set column_x {}
 foreach width $column_width {
   lappend column_x $x_start
   set x_start [expr {$x_start + [$macro_master getWidth] + $width}]
   set x_start [expr {[$core xMin] + int(ceil(double($x_start - [$core xMin]) / $site_width)) * $site_width}]
+  set x_start [expr {[$core xMin] + (($x_start - [$core xMin]) / $column_period) * $column_period}]
 }
 
 set top_y [on_track_y [expr {[$core yMax] - [$macro_master getHeight]}]]
