@@ -215,9 +215,14 @@ which leaves about 40 um for the bus band in the south.
 
 Each memory's signal pins are 24 nm squares on M4, 144 nm apart, reached by
 a via up to M5. The bottom edge of every memory is placed on a row boundary
-where the pins' centres lie on the M4 tracks, and before global routing each
-memory is moved west onto the common period of the sites and the M5 tracks
-(0.432 um), where its pin column lies between two M5 tracks. Rows (270 nm) and M4 tracks (48 nm) coincide every 2.16 um, so the
+where the pins' centres lie on the M4 tracks, and each memory column starts
+on the common period of the sites and the M5 tracks (0.432 um), where its pin
+column lies between two M5 tracks. Both are fixed in the floorplan, before
+the power grid is built around the memories: the first routed pass moved the
+link column 54 nm west only before global routing, which left the grid's V4
+vias at the pin edge (200 routing markers and 28 VDD shorts). The global
+route stage now stops on a memory found off the period. Rows (270 nm) and M4
+tracks (48 nm) coincide every 2.16 um, so the
 rows of memories are stacked at 34.56 um rather than at the 33.75 um of whole
 rows. Off track, the first pass met about 13,500 routing violations at the
 three pin columns.

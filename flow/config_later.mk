@@ -21,7 +21,9 @@ export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/cts_prepare.tcl
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/cts_repair.tcl
 export TREE_SDC_FILE          = $(PROJECT_ROOT)/constraints/func.sdc
 
-export SETUP_SLACK_MARGIN     = 10
+# Setup at sign-off read 48 ps below the flow's global-route estimate on
+# the first routed pass (-11.9 against +36.5 ps), so repair aims higher.
+export SETUP_SLACK_MARGIN     = 30
 export HOLD_SLACK_MARGIN      = 15
 
 # Design repair here and after global routing aims 15% under the slew and
@@ -44,6 +46,14 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export PRE_DETAIL_ROUTE_TCL   = $(PROJECT_ROOT)/flow/route_fill.tcl
 
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ----------------------------------------------------------------------------
+# Route repair
+# ----------------------------------------------------------------------------
+
+# Repair on parasitics extracted from the routed wires, ahead of the finish
+export ROUTE_REPAIR_SETUP_MARGIN = 10
+export ROUTE_REPAIR_HOLD_MARGIN  = 10
 
 # ----------------------------------------------------------------------------
 # Finish

@@ -7,6 +7,19 @@ set block [ord::get_db_block]
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
+# Layer adjustment at the bus pins
+# ----------------------------------------------------------------------------
+
+# The 513 bus pins of each edge take every M4 and M6 track of their band,
+# and each pin's net leaves east on its own layer. The platform holds back
+# 25% of every layer's tracks from global routing, fewer than the pins need
+# there, and a second placement ended with overflow in the gcells next to
+# the west bus pins on M2, M4 and M7. M4 and M6 are held back by 10%
+# instead; across the block they were 38% and 29% used in the first pass.
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M6 0.10
+
+# ----------------------------------------------------------------------------
 # Tie cells
 # ----------------------------------------------------------------------------
 
@@ -63,11 +76,11 @@ puts "Tie cells removed at the SRAM pins: $merged"
 
 # The SRAM pins are small M4 squares in one column, reached only by vias to
 # M5. Where an M5 track runs through that column, detailed routing failed
-# in every tile along the edge (DRT-0255, link banks). The queue-table banks,
-# whose pins sit between two M5 tracks, route cleanly. Each SRAM is moved
-# west onto the period of the sites and the M5 tracks counted from the core
-# origin, where the queue-table banks already are. The row halo of 1.08 um
-# leaves room for a shift of up to four sites.
+# in every tile along the edge (DRT-0255, link banks). The floorplan puts
+# every SRAM on the period of the sites and the M5 tracks counted from the
+# core origin, where its pin column lies between two M5 tracks, before the
+# power grid is built around it. An SRAM found off that period here stops
+# the flow: moving it now would leave the grid's vias at its pin edge.
 set tech [[ord::get_db] getTech]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set track_pitch [[$tech findLayer M5] getPitch]
@@ -81,22 +94,15 @@ while {$remainder} {
 set period [expr {$site_width * $track_pitch / $divisor}]
 set origin [[$block getCoreArea] xMin]
 
-set shifted 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   lassign [$inst getLocation] x y
   set offset [expr {($x - $origin) % $period}]
-  if {!$offset} continue
-  if {$offset > 4 * $site_width} {
-    error "route_sram_pins.tcl: [$inst getName] is [expr {$offset / $site_width}] sites off the track period"
+  if {$offset} {
+    error [format "route_sram_pins.tcl: %s is %.3f um off the M5 track period" \
+      [$inst getName] [expr {double($offset) / $dbu}]]
   }
-  set status [$inst getPlacementStatus]
-  $inst setPlacementStatus PLACED
-  $inst setLocation [expr {$x - $offset}] $y
-  $inst setPlacementStatus $status
-  puts [format "Moved %s west by %.3f um onto the M5 track period" \
-    [string map {\\ {}} [$inst getName]] [expr {double($offset) / $dbu}]]
-  incr shifted
 }
+puts "Every SRAM is on the M5 track period"
 
 global_connect
