@@ -8,6 +8,64 @@ set db [ord::get_db]
 set dbu [[$db getTech] getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
+# Leaf buffers far from their registers
+# ----------------------------------------------------------------------------
+
+# The tree builder leaves some leaf buffers at the branch point of their
+# subtree rather than among their registers. In the first routed pass one
+# departure leaf stood 40 um from its ten registers, and their clock pins
+# saw 88 ps of slew at TT against 60. A leaf buffer whose registers' centre
+# is more than 10 um away is moved to that centre, with the tree's dummy
+# loads on its net; detailed placement below legalizes them.
+set leaf_limit [expr {10 * $dbu}]
+set leaves_moved 0
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set leaf [$driver getInst]
+  if {![string match BUF* [[$leaf getMaster] getName]]} continue
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  set dummies {}
+  set only_registers 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    set master [$load getMaster]
+    if {[string match clkload* [$load getName]]} {
+      lappend dummies $load
+    } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      set box [$load getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    } else {
+      set only_registers 0
+    }
+  }
+  if {!$only_registers || !$count} continue
+  set centre_x [expr {$sum_x / $count}]
+  set centre_y [expr {$sum_y / $count}]
+  set box [$leaf getBBox]
+  set leaf_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set leaf_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set distance [expr {abs($leaf_x - $centre_x) + abs($leaf_y - $centre_y)}]
+  if {$distance <= $leaf_limit} continue
+  foreach inst [concat [list $leaf] $dummies] {
+    set box [$inst getBBox]
+    $inst setLocation [expr {$centre_x - ([$box xMax] - [$box xMin]) / 2}] \
+      [expr {$centre_y - ([$box yMax] - [$box yMin]) / 2}]
+    $inst setPlacementStatus PLACED
+  }
+  puts [format "Leaf %s moved %.1f um to its %d registers" [$leaf getName] \
+    [expr {double($distance) / $dbu}] $count]
+  incr leaves_moved
+}
+puts "Leaf buffers moved to their registers: $leaves_moved"
+
+# ----------------------------------------------------------------------------
 # Leaf buffers of the register tree
 # ----------------------------------------------------------------------------
 
