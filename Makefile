@@ -164,6 +164,7 @@ include flow/checks.mk
 # checks on the final database and then the sign-off command, whose figures
 # go to runs/signoff.csv. A failing own check does not stop the others.
 SIGNOFF_CORES  ?= 8
+SIGNOFF_OUT    ?= build/signoff/arrowroot_sch
 FINAL_DATABASE := $(FLOW_RESULTS)/6_final.odb
 
 .PHONY: signoff signoff-checks
@@ -178,7 +179,8 @@ signoff-checks: gds
 signoff: gds
 	status=0; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
-	signoff run signoff/arrowroot_sch.toml --record -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/arrowroot_sch.toml -D results=$(FLOW_RESULTS) --record \
+	  -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

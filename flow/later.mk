@@ -14,7 +14,7 @@ VIEWS_WORK := $(abspath $(VIEWS_DIR))
 
 CTS_HOOKS := flow/cts_wire_rc.tcl flow/cts_prepare.tcl flow/cts_repair.tcl
 
-.PHONY: cts global-route route finish gds views
+.PHONY: cts global-route route route-repair finish gds views
 
 cts: place
 	$(STAGE) cts place $(FLOW_RESULTS)/4_cts.odb \
@@ -27,12 +27,19 @@ global-route: cts
 	  -- $(LATER) do-5_1_grt
 
 route: global-route
-	$(STAGE) route global-route $(FLOW_RESULTS)/5_route.odb \
+	$(STAGE) route global-route $(FLOW_RESULTS)/5_3_fillcell.odb \
 	  flow/route_fill.tcl $(LATER_CONFIG)@Detailed\ route \
-	  -- $(LATER) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  -- $(LATER) do-5_2_route do-5_3_fillcell
 
-finish: route
-	$(STAGE) finish route $(FLOW_RESULTS)/6_final.odb \
+# Repair on the routed database, which writes 5_route.odb for the finish
+route-repair: route
+	$(STAGE) route-repair route $(FLOW_RESULTS)/5_route.odb \
+	  flow/route_repair.tcl $(LATER_CONFIG)@Route\ repair \
+	  -- $(LATER) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl \
+	       RUN_LOG_NAME_STEM=5_4_route_repair
+
+finish: route-repair
+	$(STAGE) finish route-repair $(FLOW_RESULTS)/6_final.odb \
 	  flow/final_layer_rc.tcl flow/final_corners.tcl $(LATER_CONFIG)@Finish \
 	  -- $(LATER) do-finish
 

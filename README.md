@@ -108,7 +108,7 @@ also needs Debian's `rumur`.
 | `make signoff` | The level from a clean checkout to GDS, the own checks on the final database, then `signoff run` with `--record` (figures in `runs/signoff.csv`) |
 | `make bench` | Testbench, coverage and mutants through `signoff` |
 | `make place` | Synthesis, floorplan, power grid, scan and placement in `build/flow` |
-| `make cts`, `global-route`, `route`, `finish`, `gds` | The later stages, each from the saved database of the one before |
+| `make cts`, `global-route`, `route`, `route-repair`, `finish`, `gds` | The later stages, each from the saved database of the one before; `route-repair` repairs slew, setup and hold on parasitics extracted from the routed wires and routes the changed nets again |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC in `build/views` |
 | `make checks` | Four-state reset simulation, scan shift, SLVT share, bus stages and clock tree |
 | `make check-floorplan` | Outline, keep-outs, pin edges, macro rows, chains and layers |
