@@ -37,6 +37,7 @@ export CAP_MARGIN             = 15
 # ----------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_ROOT)/flow/route_sram_pins.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(PROJECT_ROOT)/flow/route_spread.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # ----------------------------------------------------------------------------

@@ -212,6 +212,10 @@ report_clock_skew
 
 repair_timing_helper
 
+# Buffers of the bus inputs away from the west bus pins
+source $::env(PROJECT_ROOT)/flow/spread_bus_holds.tcl
+spread_bus_holds
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

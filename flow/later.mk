@@ -12,7 +12,8 @@ LATER := $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(LATER_CONFIG)
 VIEWS_DIR ?= build/views
 VIEWS_WORK := $(abspath $(VIEWS_DIR))
 
-CTS_HOOKS := flow/cts_wire_rc.tcl flow/cts_prepare.tcl flow/cts_repair.tcl
+CTS_HOOKS := flow/cts_wire_rc.tcl flow/cts_prepare.tcl flow/cts_repair.tcl \
+             flow/spread_bus_holds.tcl
 
 .PHONY: cts global-route route route-repair finish gds views
 
@@ -23,7 +24,8 @@ cts: place
 
 global-route: cts
 	$(STAGE) global-route cts $(FLOW_RESULTS)/5_1_grt.odb \
-	  flow/route_sram_pins.tcl $(LATER_CONFIG)@Global\ route \
+	  flow/route_sram_pins.tcl flow/route_spread.tcl flow/spread_bus_holds.tcl \
+	  $(LATER_CONFIG)@Global\ route \
 	  -- $(LATER) do-5_1_grt
 
 route: global-route
