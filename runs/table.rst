@@ -20,6 +20,8 @@ is counted only once a run is routed.
    P5   placement    +171.9    0         -11.4     -2,249    0.099     --   23,617    12,366
    F2   sign-off     -11.9     -12.3     +6.3      0         0         228  23,617    13,758
    F3   global rte   stopped   --        --        --        6 (GRT)   --   23,617    --
+   F4   global rte   +36.1     0         --        --        0         725  23,617    --
+   F5   global rte   +32.9     0         --        --        0         --   23,617    --
    ===  ===========  ========  ========  ========  ========  ========  ===  ========  =========
 
 P2 and P3 were rebuilt on RTL edits of ``sch_request`` and
@@ -40,3 +42,8 @@ figures are sign-off's on the routed layout with extracted parasitics and
 propagated clocks; DRC counts the 200 router markers and 28 shorts. F3
 placed the link column on the M5 track period before the grid and stopped
 in global routing with 6 overflows.
+
+F4 and F5 are described in the record Second pass. F4's figures are the
+flow's at global route; its DRC figure is the router's marker count when it
+was stopped at iteration 12. F5 was stopped before detailed routing. F6 was
+still running when this table was written.

@@ -21,21 +21,31 @@ the stages that read them) as run F2: it built the routed database and GDS
 in `build/flow` and ended with SIGNOFF FAIL. Function, equivalence,
 crossings, DRC, grid, IR drop and power pass. The figures below come from
 run F2 (records First full pass, `runs/signoff.csv`). RTL freeze is declared.
+The flow has changed since (runs F4 to F6, record Second pass), and no
+routed database or sign-off run of the current flow exists yet.
 
 Open items, each in `signoff/pending`:
 
-* Routing and LVS: 200 router markers and 28 shorts, all VDD against the
-  read-data pins of the four link banks on M4. The pre-route hook moves the
-  link column 54 nm west after the power grid is built. Placing the column
-  there from the start gave 6 global-route overflows in run F3, so that change
-  was taken back; the fix is still open. The floorplan check fails on the
-  same 54 nm (rows and end caps in the banks' keep-out).
+* Routing and LVS: F2 left 200 router markers and 28 VDD shorts at the pin
+  edge of the four link banks, because the link column was moved 54 nm after
+  the power grid was built. The floorplan now places every register-file
+  column on the track period before the grid (record Second pass), and in
+  run F4 no marker stood at a pin edge. F4's detailed routing instead met
+  about 1,450 markers in the 10 x 18 um corner by the west bus pins, where
+  hold repair had put 879 hold buffers beside the ports; it fell to 725 by
+  iteration 12 and was stopped. The bus inputs' buffers are now spread along
+  their paths after each hold repair (run F6, not yet routed). No routed
+  database with these fixes exists yet.
 * Setup at SS misses on 2 endpoints by 11.9 ps, and 25 pins exceed the slew
-  limit at SS (5 at TT, 7 at FF). No repair stage runs on the routed
-  database yet.
-* Clock-pin slew at TT is 88.1 ps on 10 registers of one departure leaf
-  (limit 60 ps). The `clk_core` root input also sees 88 ps at TT from its
-  110 um wire from the south-edge pin.
+  limit at SS (5 at TT, 7 at FF), both in F2. The new `route-repair` stage
+  read the same figures on F2's routed database and repaired them (46 slew
+  buffers, 2 threshold swaps, 8 hold buffers), but its incremental detailed
+  route has not run to the end, so the fix is not shown.
+* Clock-pin slew at TT is 88.1 ps on 10 registers of one departure leaf in F2
+  (limit 60 ps). The clock-tree stage now moves leaf buffers that stand more
+  than 10 um from their registers (62 in F4); not yet judged on a routed
+  database. The `clk_core` root input also sees 88 ps at TT from its 110 um
+  wire from the south-edge pin.
 * The locked limits give the scan ports a port budget only in shift mode and
   the functional ports only in func mode, while the requirements give the
   functional budgets without a mode. The SDC keeps a budget on every port, so
@@ -91,7 +101,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | `doc/models.rst` | Murphi models of the credit messages and the queue pipeline |
 | `doc/verification.rst` | Reference model, test plan, coverage and mutants |
 | `doc/checks.rst` | The project's own checks |
-| `runs/` | Run table, run records, sign-off figures, layout picture |
+| `runs/` | Run table, run records (First full pass, Second pass), sign-off figures, layout picture |
 
 ## Tools
 
