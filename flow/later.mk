@@ -33,17 +33,19 @@ route: global-route
 	  flow/route_fill.tcl $(LATER_CONFIG)@Detailed\ route \
 	  -- $(LATER) do-5_2_route do-5_3_fillcell
 
-# Repair on the routed database, which writes 5_route.odb for the finish
+# Repair on the routed database. Not yet in the chain to the finish: its
+# incremental detailed route has not yet worked on this block (record
+# Second pass, section 6), so the finish reads the detailed route as is.
 route-repair: route
-	$(STAGE) route-repair route $(FLOW_RESULTS)/5_route.odb \
+	$(STAGE) route-repair route $(FLOW_RESULTS)/5_4_route_repair.odb \
 	  flow/route_repair.tcl $(LATER_CONFIG)@Route\ repair \
 	  -- $(LATER) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl \
 	       RUN_LOG_NAME_STEM=5_4_route_repair
 
-finish: route-repair
-	$(STAGE) finish route-repair $(FLOW_RESULTS)/6_final.odb \
+finish: route
+	$(STAGE) finish route $(FLOW_RESULTS)/6_final.odb \
 	  flow/final_layer_rc.tcl flow/final_corners.tcl $(LATER_CONFIG)@Finish \
-	  -- $(LATER) do-finish
+	  -- $(LATER) do-5_route do-5_route.sdc do-finish
 
 gds: finish
 	$(STAGE) gds finish $(FLOW_RESULTS)/6_final.gds \

@@ -4,7 +4,7 @@
 # detailed route of the nets that changed
 # ----------------------------------------------------------------------------
 
-# Reads 5_3_fillcell.odb and writes 5_route.odb and 5_route.sdc. Timing is
+# Reads 5_3_fillcell.odb and writes 5_4_route_repair.odb and .sdc. Timing is
 # judged on parasitics extracted from the routed wires. Cells that the
 # repair leaves alone stay where they are, and only nets whose pins changed
 # or moved lose their wires and are routed again.
@@ -240,5 +240,5 @@ if {![design_is_routed]} {
 extract_routed 5_4_route_repair_after
 report_state "routed, after repair"
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_4_route_repair.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_route_repair.sdc

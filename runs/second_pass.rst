@@ -108,10 +108,15 @@ database. On parasitics extracted from the routed wires it read -11.86 ps of
 setup and +6.29 ps of hold, the figures of sign-off. Its repair added 46
 buffers for 48 slew violations, resized 9 cells, swapped 2 cells to a faster
 threshold in place for setup and added 8 hold buffers; 63 cells were
-legalized with the others locked, and 124 nets lost their wires. Its
-incremental detailed route did not run to the end: with F4 routing beside
-it the machine's memory was short, and the second try was stopped by the
-memory guard. It is not yet known to route clean.
+legalized with the others locked, and 124 nets lost their wires.
+
+Its detailed route of those nets did not work. With the old guides left on
+every net, the router counted two million violations by 70% of its first
+iteration; with the guides of the 80,630 unchanged nets cleared (2,156
+guides left), it still counted 1,307,898 by 30%, using 29.6 GB, and was
+stopped. The cause is not known. The stage therefore stands outside the
+chain to the finish (``make route-repair`` writes ``5_4_route_repair.odb``),
+and the finish reads the detailed route as it is.
 
 7. Not run or not checked
 =========================

@@ -39,8 +39,10 @@ Open items, each in `signoff/pending`:
 * Setup at SS misses on 2 endpoints by 11.9 ps, and 25 pins exceed the slew
   limit at SS (5 at TT, 7 at FF), both in F2. The new `route-repair` stage
   read the same figures on F2's routed database and repaired them (46 slew
-  buffers, 2 threshold swaps, 8 hold buffers), but its incremental detailed
-  route has not run to the end, so the fix is not shown.
+  buffers, 2 threshold swaps, 8 hold buffers), but its detailed route of the
+  124 changed nets counted 1.3 million violations within a third of its
+  first iteration and was stopped. The stage is kept out of the chain to the
+  finish until that works.
 * Clock-pin slew at TT is 88.1 ps on 10 registers of one departure leaf in F2
   (limit 60 ps). The clock-tree stage now moves leaf buffers that stand more
   than 10 um from their registers (62 in F4); not yet judged on a routed
@@ -118,7 +120,8 @@ also needs Debian's `rumur`.
 | `make signoff` | The level from a clean checkout to GDS, the own checks on the final database, then `signoff run` with `--record` (figures in `runs/signoff.csv`) |
 | `make bench` | Testbench, coverage and mutants through `signoff` |
 | `make place` | Synthesis, floorplan, power grid, scan and placement in `build/flow` |
-| `make cts`, `global-route`, `route`, `route-repair`, `finish`, `gds` | The later stages, each from the saved database of the one before; `route-repair` repairs slew, setup and hold on parasitics extracted from the routed wires and routes the changed nets again |
+| `make cts`, `global-route`, `route`, `finish`, `gds` | The later stages, each from the saved database of the one before |
+| `make route-repair` | Slew, setup and hold repair on parasitics extracted from the routed wires, then a detailed route of the changed nets; not yet in the chain to the finish, since that detailed route has not yet worked on this block |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC in `build/views` |
 | `make checks` | Four-state reset simulation, scan shift, SLVT share, bus stages and clock tree |
 | `make check-floorplan` | Outline, keep-outs, pin edges, macro rows, chains and layers |
