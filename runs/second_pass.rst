@@ -40,7 +40,10 @@ tracks (0.432 um), and the pre-route hook only checks it:
    Tie cells removed at the SRAM pins: 904
    Every SRAM is on the M5 track period
 
-In F4 no detailed-routing marker stood at a register-file pin edge (at
+The floorplan check passed on F6's globally routed database (outline,
+keep-outs, pin edges, macro rows, nine chains), where F2's final database
+had failed it on 518 keep-out items. In F4 no detailed-routing marker stood
+at a register-file pin edge (at
 iteration 5, 4 of the 1,461 markers lay outside the corner of section 4).
 
 3. Global routing beside the west bus pins
@@ -114,7 +117,12 @@ Its detailed route of those nets did not work. With the old guides left on
 every net, the router counted two million violations by 70% of its first
 iteration; with the guides of the 80,630 unchanged nets cleared (2,156
 guides left), it still counted 1,307,898 by 30%, using 29.6 GB, and was
-stopped. The cause is not known. The stage therefore stands outside the
+stopped. The cause is not known. One difference from the way the router
+is meant to take a repair's changes: it keeps its own copy of the design
+between calls in the session that routed it, while this stage calls it in a
+fresh session, which reads every net again. The next attempt runs the repair
+in the detailed-route session itself, as its closing hook. The stage
+therefore stands outside the
 chain to the finish (``make route-repair`` writes ``5_4_route_repair.odb``),
 and the finish reads the detailed route as it is.
 
