@@ -48,11 +48,16 @@ export PRE_DETAIL_ROUTE_TCL   = $(PROJECT_ROOT)/flow/route_fill.tcl
 
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
-# ----------------------------------------------------------------------------
-# Route repair
-# ----------------------------------------------------------------------------
+# The router saves the guides of its final routes (-save_guide_updates;
+# the other arguments are the stock ones), so that the repair in its
+# closing hook can route the nets that it changed in the same session.
+export DETAILED_ROUTE_ARGS    = -droute_end_iter 64 -save_guide_updates \
+                                -verbose 1 -drc_report_iter_step 5
+export POST_DETAIL_ROUTE_TCL  = $(PROJECT_ROOT)/flow/route_drt_repair.tcl
 
-# Repair on parasitics extracted from the routed wires, ahead of the finish
+# Repair on parasitics extracted from the routed wires: the first routed
+# pass missed setup by 11.9 ps and slew on 25 pins, all met at global route
+export ROUTE_REPAIR           = 1
 export ROUTE_REPAIR_SETUP_MARGIN = 10
 export ROUTE_REPAIR_HOLD_MARGIN  = 10
 

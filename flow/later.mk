@@ -15,7 +15,7 @@ VIEWS_WORK := $(abspath $(VIEWS_DIR))
 CTS_HOOKS := flow/cts_wire_rc.tcl flow/cts_prepare.tcl flow/cts_repair.tcl \
              flow/spread_bus_holds.tcl
 
-.PHONY: cts global-route route route-repair finish gds views
+.PHONY: cts global-route route finish gds views
 
 cts: place
 	$(STAGE) cts place $(FLOW_RESULTS)/4_cts.odb \
@@ -30,17 +30,9 @@ global-route: cts
 
 route: global-route
 	$(STAGE) route global-route $(FLOW_RESULTS)/5_3_fillcell.odb \
-	  flow/route_fill.tcl $(LATER_CONFIG)@Detailed\ route \
+	  flow/route_fill.tcl flow/route_drt_repair.tcl \
+	  $(LATER_CONFIG)@Detailed\ route \
 	  -- $(LATER) do-5_2_route do-5_3_fillcell
-
-# Repair on the routed database. Not yet in the chain to the finish: its
-# incremental detailed route has not yet worked on this block (record
-# Second pass, section 6), so the finish reads the detailed route as is.
-route-repair: route
-	$(STAGE) route-repair route $(FLOW_RESULTS)/5_4_route_repair.odb \
-	  flow/route_repair.tcl $(LATER_CONFIG)@Route\ repair \
-	  -- $(LATER) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl \
-	       RUN_LOG_NAME_STEM=5_4_route_repair
 
 finish: route
 	$(STAGE) finish route $(FLOW_RESULTS)/6_final.odb \

@@ -37,12 +37,14 @@ Open items, each in `signoff/pending`:
   their paths after each hold repair (run F6, not yet routed). No routed
   database with these fixes exists yet.
 * Setup at SS misses on 2 endpoints by 11.9 ps, and 25 pins exceed the slew
-  limit at SS (5 at TT, 7 at FF), both in F2. The new `route-repair` stage
-  read the same figures on F2's routed database and repaired them (46 slew
+  limit at SS (5 at TT, 7 at FF), both in F2. A repair in a fresh session on
+  F2's routed database read the same figures and repaired them (46 slew
   buffers, 2 threshold swaps, 8 hold buffers), but its detailed route of the
   124 changed nets counted 1.3 million violations within a third of its
-  first iteration and was stopped. The stage is kept out of the chain to the
-  finish until that works.
+  first iteration and was stopped. The repair now runs inside the
+  detailed-route stage, as the router's closing hook, with the router saving
+  its guides so that the changed nets are routed again in the same session
+  (`flow/route_drt_repair.tcl`); tried on a small block, not yet on this one.
 * Clock-pin slew at TT is 88.1 ps on 10 registers of one departure leaf in F2
   (limit 60 ps). The clock-tree stage now moves leaf buffers that stand more
   than 10 um from their registers (62 in F4); not yet judged on a routed
@@ -120,8 +122,7 @@ also needs Debian's `rumur`.
 | `make signoff` | The level from a clean checkout to GDS, the own checks on the final database, then `signoff run` with `--record` (figures in `runs/signoff.csv`) |
 | `make bench` | Testbench, coverage and mutants through `signoff` |
 | `make place` | Synthesis, floorplan, power grid, scan and placement in `build/flow` |
-| `make cts`, `global-route`, `route`, `finish`, `gds` | The later stages, each from the saved database of the one before |
-| `make route-repair` | Slew, setup and hold repair on parasitics extracted from the routed wires, then a detailed route of the changed nets; not yet in the chain to the finish, since that detailed route has not yet worked on this block |
+| `make cts`, `global-route`, `route`, `finish`, `gds` | The later stages, each from the saved database of the one before; `route` ends with a slew, setup and hold repair on parasitics extracted from the routed wires and a second detailed route of what changed |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC in `build/views` |
 | `make checks` | Four-state reset simulation, scan shift, SLVT share, bus stages and clock tree |
 | `make check-floorplan` | Outline, keep-outs, pin edges, macro rows, chains and layers |
