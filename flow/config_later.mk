@@ -26,6 +26,10 @@ export TREE_SDC_FILE          = $(PROJECT_ROOT)/constraints/func.sdc
 export SETUP_SLACK_MARGIN     = 30
 export HOLD_SLACK_MARGIN      = 15
 
+# Delay cells that hold repair after the tree may use (cts_repair.tcl)
+export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* \
+                                HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
+
 # Design repair here and after global routing aims 15% under the slew and
 # capacitance limits. With none, the routed first pass had 23 pins up to
 # 39 ps over the 320 ps limit at SS.

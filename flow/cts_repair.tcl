@@ -210,6 +210,15 @@ report_tns -max
 report_tns -min
 report_clock_skew
 
+# Hold repair may use the delay cells HB1xp67 to HB4xp67, which the
+# platform's dont-use list bars with every other *xp* cell. In run F7 it
+# inserted 13,189 BUFx2-class hold buffers, 658 of them in the west bus-pin
+# corner, whose crowding slowed detailed routing; a delay cell gives a hold
+# path more delay in one cell.
+if {[env_var_exists_and_non_empty HOLD_DELAY_CELLS]} {
+  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
+
 repair_timing_helper
 
 # Buffers of the bus inputs away from the west bus pins

@@ -24,7 +24,8 @@ F4   ``1896e73`` to ``6946f95``   no global-route overflow; detailed routing
                                   stopped at iteration 12 (725 markers)
 F5   F4 and the first bus spread  stopped before detailed routing: the corner
                                   still held 1,160 buffers
-F6   F5 and the corrected spread  running at the end of this record
+F6   F5 and the corrected spread  lost in detailed routing with its machine;
+                                  repeated as F7 (record Third pass)
 ===  ===========================  ===============================================
 
 2. Register files on the track period
@@ -121,10 +122,8 @@ stopped. The cause is not known. One difference from the way the router
 is meant to take a repair's changes: it keeps its own copy of the design
 between calls in the session that routed it, while this stage calls it in a
 fresh session, which reads every net again. The next attempt runs the repair
-in the detailed-route session itself, as its closing hook. The stage
-therefore stands outside the
-chain to the finish (``make route-repair`` writes ``5_4_route_repair.odb``),
-and the finish reads the detailed route as it is.
+in the detailed-route session itself, as its closing hook (record Third
+pass, section 3); the fresh-session stage was removed.
 
 7. Not run or not checked
 =========================

@@ -9,20 +9,23 @@ is counted only once a run is routed.
 
 .. table:: Runs
 
-   ===  ===========  ========  ========  ========  ========  ========  ===  ========  =========
-   Run  Stage        WNS (ps)  TNS (ps)  Hold WNS  Hold TNS  GP over-  DRC  Core      Placed
-                                         (ps)      (ps)      flow           (um2)     area (um2)
-   ===  ===========  ========  ========  ========  ========  ========  ===  ========  =========
-   P1   placement    +127.4    0         -10.9     -2,204    not kept  --   23,692    12,413
-   P4   placement    +171.9    0         -11.4     -2,249    0.099     --   23,617    12,366
-   P6   placement    +118.3    0         -10.7     -2,116    not kept  --   23,617    12,426
-   F1   global rte   +83.0     0         +13.1     0         0         --   23,617    --
-   P5   placement    +171.9    0         -11.4     -2,249    0.099     --   23,617    12,366
-   F2   sign-off     -11.9     -12.3     +6.3      0         0         228  23,617    13,758
-   F3   global rte   stopped   --        --        --        6 (GRT)   --   23,617    --
-   F4   global rte   +36.1     0         --        --        0         725  23,617    --
-   F5   global rte   +32.9     0         --        --        0         --   23,617    --
-   ===  ===========  ========  ========  ========  ========  ========  ===  ========  =========
+   ===  ===========  ========  ========  ========  ========  ========  ======  ========  =========
+   Run  Stage        WNS (ps)  TNS (ps)  Hold WNS  Hold TNS  GP over-  DRC     Core      Placed
+                                         (ps)      (ps)      flow              (um2)     area (um2)
+   ===  ===========  ========  ========  ========  ========  ========  ======  ========  =========
+   P1   placement    +127.4    0         -10.9     -2,204    not kept  --      23,692    12,413
+   P4   placement    +171.9    0         -11.4     -2,249    0.099     --      23,617    12,366
+   P6   placement    +118.3    0         -10.7     -2,116    not kept  --      23,617    12,426
+   F1   global rte   +83.0     0         +13.1     0         0         --      23,617    --
+   P5   placement    +171.9    0         -11.4     -2,249    0.099     --      23,617    12,366
+   F2   sign-off     -11.9     -12.3     +6.3      0         0         228     23,617    13,758
+   F3   global rte   stopped   --        --        --        6 (GRT)   --      23,617    --
+   F4   global rte   +36.1     0         --        --        0         725     23,617    --
+   F5   global rte   +32.9     0         --        --        0         --      23,617    --
+   F6   global rte   +30.6     0         --        --        0         --      23,617    --
+   F7   detail rte   +30.6     0         --        --        0         11,837  23,617    --
+   F8   global rte   +31.2     0         +15.0     0         0         --      23,617    --
+   ===  ===========  ========  ========  ========  ========  ========  ======  ========  =========
 
 P2 and P3 were rebuilt on RTL edits of ``sch_request`` and
 ``sch_rr_arbiter`` and were not reported. P4 and P5 are described in the
@@ -46,4 +49,7 @@ in global routing with 6 overflows.
 F4 and F5 are described in the record Second pass. F4's figures are the
 flow's at global route; its DRC figure is the router's marker count when it
 was stopped at iteration 12. F5 was stopped before detailed routing. F6 was
-still running when this table was written.
+lost in detailed routing when its machine was replaced. F7 repeated F6 from
+an empty work area and F8 adds delay cells to hold repair (record Third
+pass); their figures are the flow's at global route, and F7's DRC figure is
+the router's marker count after iteration 1, when it was stopped.

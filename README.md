@@ -21,8 +21,9 @@ the stages that read them) as run F2: it built the routed database and GDS
 in `build/flow` and ended with SIGNOFF FAIL. Function, equivalence,
 crossings, DRC, grid, IR drop and power pass. The figures below come from
 run F2 (records First full pass, `runs/signoff.csv`). RTL freeze is declared.
-The flow has changed since (runs F4 to F6, record Second pass), and no
-routed database or sign-off run of the current flow exists yet.
+The flow has changed since (runs F4 to F8, records Second pass and Third
+pass), and no routed database or sign-off run of the current flow exists
+yet.
 
 Open items, each in `signoff/pending`:
 
@@ -33,8 +34,13 @@ Open items, each in `signoff/pending`:
   run F4 no marker stood at a pin edge. F4's detailed routing instead met
   about 1,450 markers in the 10 x 18 um corner by the west bus pins, where
   hold repair had put 879 hold buffers beside the ports; it fell to 725 by
-  iteration 12 and was stopped. The bus inputs' buffers are now spread along
-  their paths after each hold repair (run F6, not yet routed). No routed
+  iteration 12 and was stopped. Spreading those buffers along their paths
+  (F6, F7) only moved the crowding east along the south edge, and F7's
+  router converged more slowly than F4's (11,837 markers after iteration 1,
+  against 6,915); it was stopped. Hold repair after the tree may now use
+  the delay cells HB1xp67 to HB4xp67: in F8 the database held 6,411 hold
+  cells (all HB4xp67) after the tree in place of 13,189 BUFx2, global routing had no overflow at +31.2 ps setup, and the
+  bus-pin band is no denser than the rest (record Third pass). No routed
   database with these fixes exists yet.
 * Setup at SS misses on 2 endpoints by 11.9 ps, and 25 pins exceed the slew
   limit at SS (5 at TT, 7 at FF), both in F2. A repair in a fresh session on
@@ -105,7 +111,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | `doc/models.rst` | Murphi models of the credit messages and the queue pipeline |
 | `doc/verification.rst` | Reference model, test plan, coverage and mutants |
 | `doc/checks.rst` | The project's own checks |
-| `runs/` | Run table, run records (First full pass, Second pass), sign-off figures, layout picture |
+| `runs/` | Run table, run records (First full pass, Second pass, Third pass), sign-off figures, layout picture |
 
 ## Tools
 
