@@ -150,8 +150,27 @@ holds 74% (30-40, 10-20 um), as does the densest bin elsewhere (70-80,
 160-170 um). No bus input has a
 chain of plain buffers left to spread, so the spread finds nothing.
 
-F8's detailed route was started at the end of this pass; its figures are
-not yet recorded.
+F8's detailed route (``do-5_2_route`` with 8 threads, the in-session repair
+hook in place) was started at the end of this pass. Its first iteration
+ended with fewer markers than F7's and F4's, in less time; it was still
+running when this record was written, and no later figure was read:
+
+=========  =======  =======  =======  ==========================
+Iteration  F4       F7       F8       F8 elapsed, 8 threads
+=========  =======  =======  =======  ==========================
+0          30,632   34,890   27,322   42 min (5 h 25 min of CPU)
+=========  =======  =======  =======  ==========================
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 27322.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    248      0    313      0     45      0     20      0
+   EOL                  0   1501      0    361      0    183      0     23      0      3      0      0
+   Metal Spacing       77    607      0   1641      0    490      0    169      0     32      0      0
+   Recheck             13   3514      0   2165      0    919      0    236      0     39      0      2
+   Short                0   2253     96    748     10    474     51    275     25    146      3     11
+   eolKeepOut           0   8520      0   1184      0    817      0     96      0     12      0      0
 
 5. Not run or not checked
 =========================

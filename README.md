@@ -39,8 +39,10 @@ Open items, each in `signoff/pending`:
   router converged more slowly than F4's (11,837 markers after iteration 1,
   against 6,915); it was stopped. Hold repair after the tree may now use
   the delay cells HB1xp67 to HB4xp67: in F8 the database held 6,411 hold
-  cells (all HB4xp67) after the tree in place of 13,189 BUFx2, global routing had no overflow at +31.2 ps setup, and the
-  bus-pin band is no denser than the rest (record Third pass). No routed
+  cells (all HB4xp67) after the tree in place of 13,189 BUFx2, global
+  routing had no overflow at +31.2 ps setup (commit `7de67a3`), and the
+  bus-pin band is no denser than the rest; its router's first iteration left
+  27,322 markers against F7's 34,890 (record Third pass). No routed
   database with these fixes exists yet.
 * Setup at SS misses on 2 endpoints by 11.9 ps, and 25 pins exceed the slew
   limit at SS (5 at TT, 7 at FF), both in F2. A repair in a fresh session on
