@@ -109,7 +109,8 @@ the testbench runs (``+test=NAME``).
      - Taps, port buffers, scan hold buffers and the tree bring the routed
        design well above the planned instance count.
      - medium
-     - About 60,000 routed instances are planned.
+     - About 72,000 routed instances are planned (plan, section 2), with
+       the scan order and hold margin of C2.
      - Instance counts in the run records
    * - S1
      - An idle line card holds 16 credits when the core alone is reset. The
@@ -146,3 +147,36 @@ the testbench runs (``+test=NAME``).
      - Line cards stop sending within 128 cycles of ``cr_ready`` falling,
        which stays low for at least 170 cycles.
      - Credit-message model, ``resets``
+   * - C1
+     - After the first routed pass: the 513 bus pins of each edge on every
+       M4 and M6 track fill 14 um of edge, so the bus takes every M4 and M6
+       track over the cells below it for a third of the width. Two
+       exclusive 20 x 44 um stage fences, about 17% filled, take a further
+       1,450 um2 of the band. Hold and bus buffers pile up beside them (91%
+       cell area in one 10 um bin) and detailed routing does not converge.
+     - high
+     - Bus pins on every second M4 and M6 track, 28.1 um of each edge, with
+       the band's track use derived in the plan (section 6.3). Stage regions
+       sized to their cells at 60% local density (section 6.4). The bus
+       inputs' delay cells are spread along their paths.
+     - Run F9: global-route congestion, 10 um density map, router's marker
+       counts (record Fourth pass)
+   * - C2
+     - 10,548 scan flip-flops stitched in a serpentine that ignores clock
+       gates and leaves get 13,189 hold buffers (6,411 delay cells with the
+       HB cells allowed) with a 15 ps hold margin on top of the 8 ps
+       uncertainty. The routed block reaches 84,000 instances.
+     - high
+     - Chains stitched by clock gate and reordered by leaf after the tree,
+       before hold repair. The hold margin is set from the drift measured
+       between the tree stage and sign-off on the first pass (plan, sections
+       3.2 and 8).
+     - Run F9: scan-link hold report of the tree stage, hold cell count
+       (record Fourth pass), ``make scan-shift``
+   * - C3
+     - The first synthesis counted 63,944 instances against the planned
+       46,000 with the sizing parameter at its planned value.
+     - low
+     - Planned size corrected to about 64,000 synthesized instances. No
+       logic was cut or added.
+     - ``runs/synthesis_count.rst``

@@ -138,3 +138,8 @@ clock-tree-fails: $(CLOCK_TREE_PREREQUISITE)
 	grep -qx 'FAIL clk_core func FF skew [0-9.]* ps is over the limit of 60 ps, earliest .*, latest $(CLOCK_TREE_LATE_PIN)' \
 	  $(CHECKS_DIR)/clock_tree_bad.log
 	@echo "clock-tree-fails: the late SRAM clock was rejected as expected"
+
+# Cell area per 10 um bin, read before detailed routing
+.PHONY: density-map
+density-map:
+	CHECK_DATABASE=$(CHECKS_DATABASE) $(CHECK_OPENROAD) scripts/density_map.tcl

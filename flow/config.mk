@@ -60,6 +60,9 @@ export CORE_MARGIN            = 2.16
 # and aspect above. The die is 129.816 x 192.510 um.
 export FROZEN_CORE_SIZE       = 125.496 188.190
 
+# Cell area over region area of each bus stage's region (bus_regions.tcl)
+export BUS_STAGE_DENSITY      = 0.60
+
 # Rows are cut this far around every SRAM
 export MACRO_ROWS_HALO_X      = 1.08
 export MACRO_ROWS_HALO_Y      = 0.54

@@ -11,8 +11,16 @@ include $(PROJECT_ROOT)/flow/config.mk
 
 export LAYER_PARASITICS_FILE  = $(PROJECT_ROOT)/flow/cts_wire_rc.tcl
 
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+# Leaf clusters are sized for the 60 ps clock-pin slew limit at TT (plan,
+# Clocking and resets). Smaller buffers serve the leaves, BUFx12 the trunk.
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE       = 20
+export CTS_CLUSTER_DIAMETER   = 20
 export SRAM_CLOCK_BUFFER      = BUFx12_ASAP7_75t_L
+
+# Buffers on the wire from the clk_core pin to the tree's root
+export ROOT_BUFFER            = BUFx12_ASAP7_75t_L
+export ROOT_BUFFER_STEP       = 50
 
 # The stock repair after the tree runs before the port budgets can refer
 # to the built tree, so it is skipped and run again from the hook.
@@ -20,11 +28,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/cts_prepare.tcl
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/cts_repair.tcl
 export TREE_SDC_FILE          = $(PROJECT_ROOT)/constraints/func.sdc
+export SCAN_TREE_DIR          = $(WORK_HOME)/scan_tree
 
 # Setup at sign-off read 48 ps below the flow's global-route estimate on
 # the first routed pass (-11.9 against +36.5 ps), so repair aims higher.
+# Its worst hold slack fell 7.1 ps from the tree stage to sign-off (+13.4
+# to +6.3 ps), so the hold margin is that drift and 2.9 ps more (plan,
+# Clocking and resets).
 export SETUP_SLACK_MARGIN     = 30
-export HOLD_SLACK_MARGIN      = 15
+export HOLD_SLACK_MARGIN      = 10
 
 # Delay cells that hold repair after the tree may use (cts_repair.tcl)
 export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* \

@@ -8,6 +8,58 @@ set db [ord::get_db]
 set dbu [[$db getTech] getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
+# Root wire from the clock pin
+# ----------------------------------------------------------------------------
+
+# The clk_core pin on the south edge fed the tree's root buffers over about
+# 110 um of wire, whose input slew was 88 ps at TT. Buffers go at the pin and
+# every ROOT_BUFFER_STEP along the way to the root buffers' centre.
+set root_port [$block findBTerm clk_core]
+set root_net [$root_port getNet]
+set root_loads {}
+set sum_x 0
+set sum_y 0
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  lappend root_loads $iterm
+  set box [[$iterm getInst] getBBox]
+  incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+if {![llength $root_loads]} {
+  error "cts_repair.tcl: clk_core drives no tree"
+}
+set target_x [expr {$sum_x / [llength $root_loads]}]
+set target_y [expr {$sum_y / [llength $root_loads]}]
+set pin_box [$root_port getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {[$pin_box yMax] + $dbu}]
+set root_length [expr {abs($target_x - $pin_x) + abs($target_y - $pin_y)}]
+set root_step [expr {round($::env(ROOT_BUFFER_STEP) * $dbu)}]
+set root_master [$db findMaster $::env(ROOT_BUFFER)]
+
+foreach iterm $root_loads { $iterm disconnect }
+set input_net $root_net
+set index 0
+for {set along 0} {$along < $root_length - $root_step / 2 || $index == 0} {incr along $root_step} {
+  set fraction [expr {double($along) / $root_length}]
+  set buffer [odb::dbInst_create $block $root_master clk_core_root_buffer_$index]
+  set output_net [odb::dbNet_create $block clk_core_root_$index]
+  $output_net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output_net
+  $buffer setLocation [expr {round($pin_x + $fraction * ($target_x - $pin_x))}] \
+    [expr {round($pin_y + $fraction * ($target_y - $pin_y))}]
+  $buffer setPlacementStatus PLACED
+  set input_net $output_net
+  incr index
+}
+foreach iterm $root_loads { $iterm connect $input_net }
+global_connect
+puts [format "Clock root: %d buffers over %.1f um from the clk_core pin" $index \
+  [expr {double($root_length) / $dbu}]]
+
+# ----------------------------------------------------------------------------
 # Leaf buffers far from their registers
 # ----------------------------------------------------------------------------
 
@@ -197,6 +249,12 @@ set_propagated_clock [all_clocks]
 # Scan enable is released so that the shift paths (QN to SI) get hold
 # repair too. Sign-off holds it in each mode by case analysis.
 unset_case_analysis [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Scan order by clock leaf
+# ----------------------------------------------------------------------------
+
+source $::env(PROJECT_ROOT)/flow/scan_restitch.tcl
 
 # ----------------------------------------------------------------------------
 # Repair at both corners

@@ -13,7 +13,7 @@ VIEWS_DIR ?= build/views
 VIEWS_WORK := $(abspath $(VIEWS_DIR))
 
 CTS_HOOKS := flow/cts_wire_rc.tcl flow/cts_prepare.tcl flow/cts_repair.tcl \
-             flow/spread_bus_holds.tcl
+             flow/scan_restitch.tcl flow/spread_bus_holds.tcl
 
 .PHONY: cts global-route route finish gds views
 
@@ -28,11 +28,15 @@ global-route: cts
 	  $(LATER_CONFIG)@Global\ route \
 	  -- $(LATER) do-5_1_grt
 
+# The detailed router runs alone at its own thread count, which its
+# memory allows (28.5 GB at 8 threads), and its result depends on it.
+ROUTE_CORES ?= 12
+
 route: global-route
 	$(STAGE) route global-route $(FLOW_RESULTS)/5_3_fillcell.odb \
 	  flow/route_fill.tcl flow/route_drt_repair.tcl \
 	  $(LATER_CONFIG)@Detailed\ route \
-	  -- $(LATER) do-5_2_route do-5_3_fillcell
+	  -- $(LATER) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell
 
 finish: route
 	$(STAGE) finish route $(FLOW_RESULTS)/6_final.odb \
@@ -76,7 +80,8 @@ LAYOUT_PICTURE ?= runs/arrowroot_sch_layout.png
 .PHONY: layout-picture
 
 layout-picture: gds
-	klayout -zz -rd gds=$(FLOW_RESULTS)/6_final.gds \
-	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	PICTURE_DATABASE=$(FLOW_RESULTS)/6_final.odb PICTURE_BOXES=$(FLOW_WORK)/picture_boxes.txt \
+	  openroad -no_init -no_splash -exit flow/final_picture.tcl
+	klayout -zz -rd gds=$(FLOW_RESULTS)/6_final.gds -rd boxes=$(FLOW_WORK)/picture_boxes.txt \
 	  -rd png=$(LAYOUT_PICTURE) -rd width=600 -rd height=900 \
 	  -r flow/final_picture.py

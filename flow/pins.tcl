@@ -114,18 +114,28 @@ for {set g 0} {$g < 4} {incr g} {
 # Bus band
 # ----------------------------------------------------------------------------
 
-# The 513 bus pins of each edge share every track of M4 and M6 in the south
-# band, merged by height so that neighbouring bits stay together.
-proc place_bus {names edge start} {
+# The 513 bus pins of each edge take every second track of M4 and M6 in
+# the south band, merged by height so that neighbouring bits stay together.
+# On every track the band was 14 um tall and the bus took all of its M4 and
+# M6 tracks, leaving none to the cells beneath.
+set bus_step 2
+proc place_bus {names edge start step} {
   set tracks {}
   foreach layer_name {M4 M6} {
+    set index 0
     foreach position [track_centres $layer_name] {
       if {$position > $start} {
-        lappend tracks [list $position $layer_name]
+        if {$index % $step == 0} {
+          lappend tracks [list $position $layer_name]
+        }
+        incr index
       }
     }
   }
   set tracks [lsort -integer -index 0 $tracks]
+  if {[llength $tracks] < [llength $names]} {
+    error "pins.tcl: [llength $tracks] bus tracks for [llength $names] pins"
+  }
   set index 0
   set top 0
   foreach name $names {
@@ -138,8 +148,10 @@ proc place_bus {names edge start} {
 }
 
 set bus_start [expr {[$core yMin] + $row_height}]
-set bus_top [place_bus [concat bus_in_valid [port_names bus_in_data*]] west $bus_start]
-place_bus [concat bus_out_valid [port_names bus_out_data*]] east $bus_start
+set bus_top [place_bus [concat bus_in_valid [port_names bus_in_data*]] west $bus_start $bus_step]
+place_bus [concat bus_out_valid [port_names bus_out_data*]] east $bus_start $bus_step
+puts [format "Bus pins: every %d tracks of M4 and M6, %.2f um to %.2f um" $bus_step \
+  [expr {double($bus_start) / $dbu}] [expr {double($bus_top) / $dbu}]]
 
 # Slot start and ready between the bus band and the lowest SRAM row
 set sram_bottom [expr {[$core yMax] - 4 * $sram_pitch}]

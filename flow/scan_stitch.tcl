@@ -65,8 +65,49 @@ proc serpentine {entries band} {
   return [lmap entry $keyed { lindex $entry 2 }]
 }
 
+# Clock gate in front of a clock pin, through buffers, or none
+proc clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    if {[string match ICG* $master]} { return [$source getName] }
+    if {![string match BUF* $master]} break
+    set net [[$source findITerm A] getNet]
+  }
+  return none
+}
+
+# Flip-flops of one clock gate stay together, so that after the tree most
+# links join registers of one subtree. Groups follow the serpentine by
+# their centre, and each group is a serpentine of its own.
+proc gate_groups {entries band} {
+  set groups {}
+  foreach entry $entries {
+    dict lappend groups [clock_gate [lindex $entry 0]] $entry
+  }
+  set centres {}
+  dict for {gate members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach entry $members {
+      incr sum_x [lindex $entry 1]
+      incr sum_y [lindex $entry 2]
+    }
+    lappend centres [list $gate [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+  }
+  set order {}
+  foreach gate [serpentine $centres $band] {
+    set order [concat $order [serpentine [dict get $groups $gate] $band]]
+  }
+  puts "Scan order: [dict size $groups] clock-gate groups"
+  return $order
+}
+
 # Eight balanced chains on clk_core and one on clk_ctl
-set core_order [serpentine [dict get $flops clk_core] $band]
+set core_order [gate_groups [dict get $flops clk_core] $band]
 set total [llength $core_order]
 set chains {}
 for {set k 0} {$k < 8} {incr k} {

@@ -9,7 +9,8 @@
 # 90% of its area, and detailed routing could not clear the 1,400 markers
 # there. Each bus input's chain of single-load buffers, from the port to
 # the registers of the first bus stage, is spread evenly along the line
-# between the two. Sourced after each hold repair; the caller legalizes.
+# between the two. The chain includes the HB delay cells, which hold repair
+# uses since run F8. Sourced after each hold repair; the caller legalizes.
 
 proc ::spread_bus_holds {} {
   set block [ord::get_db_block]
@@ -25,7 +26,8 @@ proc ::spread_bus_holds {} {
       }
       if {[llength $loads] != 1} break
       set inst [[lindex $loads 0] getInst]
-      if {![string match BUF* [[$inst getMaster] getName]]} break
+      set master [[$inst getMaster] getName]
+      if {![string match BUF* $master] && ![string match HB* $master]} break
       lappend chain $inst
       set net [[$inst findITerm Y] getNet]
     }

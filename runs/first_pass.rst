@@ -44,15 +44,15 @@ at 34.56 um (the 2.16 um step where rows and M4 tracks meet) instead of
 
 The table compares the router's progress in the two runs.
 
-==============  =============  =============
+==============  ==============  =============
 Iteration       F1 (off track)  F2 (on track)
-==============  =============  =============
-0               40,679         28,230
-1               17,501         4,428
-2               16,993         3,725
-3               not run        292
-4 to 63         not run        208 to 200
-==============  =============  =============
+==============  ==============  =============
+0               40,679          28,230
+1               17,501          4,428
+2               16,993          3,725
+3               not run         292
+4 to 63         not run         208 to 200
+==============  ==============  =============
 
 The 200 markers that stayed from iteration 8 to 63 are all on M4 at
 x = 52.84 um, VDD against the read-data pins of the four link banks (120

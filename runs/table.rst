@@ -25,6 +25,8 @@ is counted only once a run is routed.
    F6   global rte   +30.6     0         --        --        0         --      23,617    --
    F7   detail rte   +30.6     0         --        --        0         11,837  23,617    --
    F8   global rte   +31.2     0         +15.0     0         0         --      23,617    --
+   F9a  global rte   +30.6     0         +9.3      0         0         --      23,617    --
+   F9   global rte   +30.2     0         +10.1     0         0         --      23,617    --
    ===  ===========  ========  ========  ========  ========  ========  ======  ========  =========
 
 P2 and P3 were rebuilt on RTL edits of ``sch_request`` and
@@ -53,3 +55,9 @@ lost in detailed routing when its machine was replaced. F7 repeated F6 from
 an empty work area and F8 adds delay cells to hold repair (record Third
 pass); their figures are the flow's at global route, and F7's DRC figure is
 the router's marker count after iteration 1, when it was stopped.
+
+F9a and F9 spread the bus pins over every second track, size the bus
+stage regions to their cells, stitch the scan chains by clock gate and
+reorder them by leaf after the tree, and repair hold to a 10 ps margin
+(record Fourth pass). F9 also spreads the bus inputs' delay cells. Their
+figures are the flow's at global route.

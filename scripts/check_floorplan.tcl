@@ -285,6 +285,8 @@ foreach inst $macros {
 }
 set bus_low [$die yMax]
 set bus_high [$die yMin]
+set bus_heights {}
+set bus_pitch {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set box [pin_box $bterm]
@@ -335,6 +337,8 @@ foreach bterm [$block getBTerms] {
     }
     set bus_low [expr {min($bus_low, [$box yMin])}]
     set bus_high [expr {max($bus_high, [$box yMax])}]
+    dict lappend bus_heights "$edge [$layer getName]" $middle_y
+    dict set bus_pitch [$layer getName] [$layer getPitch]
   }
 
   # Control port toward the east
@@ -345,8 +349,21 @@ foreach bterm [$block getBTerms] {
 if {$bus_high > $sram_bottom} {
   fail "bus pins reach [microns $bus_high] um, above the lowest SRAM row at [microns $sram_bottom] um"
 }
-if {$bus_high - $bus_low > 20 * $dbu} {
+if {$bus_high - $bus_low > 32 * $dbu} {
   fail "bus pins span [microns [expr {$bus_high - $bus_low}]] um of each edge"
+}
+
+# Bus pins on every second track, so that half the band's M4 and M6
+# tracks stay with the cells beneath
+dict for {key heights} $bus_heights {
+  set pitch [dict get $bus_pitch [lindex $key 1]]
+  set heights [lsort -integer $heights]
+  for {set k 1} {$k < [llength $heights]} {incr k} {
+    if {[lindex $heights $k] - [lindex $heights [expr {$k - 1}]] < 2 * $pitch} {
+      fail "bus pins on the [lindex $key 0] edge stand [microns [expr {[lindex $heights $k] - [lindex $heights [expr {$k - 1}]]}]] um apart on [lindex $key 1]"
+      break
+    }
+  }
 }
 
 # ----------------------------------------------------------------------------
