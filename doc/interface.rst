@@ -135,17 +135,17 @@ fall. Traffic through the core is not affected.
 The table gives the minimum time for which each reset must be held low.
 Both resets may be asserted in any order and may overlap.
 
-=============  ==============================  ========================================================
-Reset          Minimum low time                Derivation
-=============  ==============================  ========================================================
-``rst_core_n`` 48 ``clk_core`` cycles (60 ns)  Two synchronizer stages, then an acknowledge seen by
-                                               the control side (three ``clk_ctl`` cycles) and its
-                                               withdrawn request (two ``clk_core`` cycles) must both
-                                               finish inside the reset, 40 ns in all, with margin
-``rst_ctl_n``  4 ``clk_ctl`` cycles (40 ns)    Two synchronizer stages, one cycle to drop the crossing
-                                               request, and the core's acknowledge falling within
-                                               three ``clk_core`` cycles of it
-=============  ==============================  ========================================================
+==============  ==============================  ========================================================
+Reset           Minimum low time                Derivation
+==============  ==============================  ========================================================
+``rst_core_n``  48 ``clk_core`` cycles (60 ns)  Two synchronizer stages, then an acknowledge seen by
+                                                the control side (three ``clk_ctl`` cycles) and its
+                                                withdrawn request (two ``clk_core`` cycles) must both
+                                                finish inside the reset, 40 ns in all, with margin
+``rst_ctl_n``   4 ``clk_ctl`` cycles (40 ns)    Two synchronizer stages, one cycle to drop the crossing
+                                                request, and the core's acknowledge falling within
+                                                three ``clk_core`` cycles of it
+==============  ==============================  ========================================================
 
 3.4 Registers without a reset
 -----------------------------
@@ -315,7 +315,8 @@ The final matching is the union of the accepts of the four iterations.
 ------------
 
 Pointers reset to 0 and move once per slot, at the end of slot cycle 7, from
-the first iteration alone (cycles 0 and 1).
+the first iteration alone (cycles 0 and 1). In the ECO revision they hold
+instead at the end of a skipped slot (7.4).
 
 * An output whose first-iteration grant to input i was accepted moves GP to
   i + 1 (mod 32).
@@ -335,13 +336,61 @@ dequeue list holds one matched output and a valid bit per input and alone
 drives the dequeues of the next slot, p, the departures and the credits.
 ``xb_cfg_valid`` is high in slot cycle 0 whenever ``cr_ready`` is high.
 
-``xb_slot_skip`` is sampled in slot cycle 6. A skip clears the dequeue list
-that is loaded at the end of cycle 7, so no VOQ is dequeued, no class changes
-and no credit returns for that matching. In the base revision (A0) a skip
-also loads the configuration register with no connection, and the pointers
-move as in 7.3. The ECO revision differs only here: a skip holds every
-pointer and the configuration register, so the held configuration is issued
-again in the next slot, with ``xb_cfg_valid``, and with no departures.
+``xb_cfg_valid`` is the only output that is not driven straight from a
+register. It is the AND of the two ``clk_core`` registers in the next table,
+and both take 0 at the end of every core reset cycle.
+
+=================  =============  ==================================================
+Register           Unit           Changes
+=================  =============  ==================================================
+``slot_start``     ``sch_match``  Loads the slot-end decode at every edge, so it
+                                  rises at the end of slot cycle 7 and falls at the
+                                  end of slot cycle 0
+``mode_state[1]``  ``sch_slot``   The ready flag. It is set at the end of slot
+                                  cycle 7 of the first slot after the sweep and is
+                                  cleared only in a core reset
+=================  =============  ==================================================
+
+The crossbar samples ``xb_cfg_valid`` on ``clk_core``, together with the rest
+of the configuration. Both registers change only just after a rising edge, and
+sign-off times the paths from both of them through the AND to the pin
+against the 680 ps output budget of the crossbar configuration (and 0 ps for
+hold). A glitch of the AND can therefore fall only early in the cycle, and
+the pin has settled before the next edge at which the crossbar samples it.
+The two registers also never change in opposite directions at one edge. The
+ready flag rises only at an edge at which ``slot_start`` rises too, and falls
+only at the end of a reset cycle, at which ``slot_start`` is cleared. The
+receiver does not depend on this.
+
+``xb_slot_skip`` is sampled in slot cycle 6 of slot m and decides what the
+end of slot cycle 7 does with the matching of slot m. The two revisions
+differ only in the configuration register and the pointers, as the
+following table shows.
+
+==========================  ==============================  ==============================
+At the end of slot m        Base revision (A0)              ECO revision
+==========================  ==============================  ==============================
+Dequeue list                Cleared                         Cleared
+Configuration register      Loaded with no connection       Holds its value
+Grant and accept pointers   Move as in 7.3                  Hold their values
+p of the snapshot (7.1)     No match of slot m counted      No match of slot m counted
+SKIP_COUNT                  Adds one                        Adds one
+==========================  ==============================  ==============================
+
+In both revisions no VOQ is dequeued for the skipped matching, so no class
+changes, no departure appears and no credit returns for it, and every VOQ
+that it matched stays in the snapshot for slot m+1. ``xb_cfg_valid`` is high
+in slot cycle 0 of slot m+1 as in any other slot.
+
+In the ECO revision the configuration on the pins in slot m+1 is exactly
+that of slot m. After several skips in a row it is the last configuration
+loaded before them, and after a core reset it has no connection. It is
+issued as it stands, so it can connect an output whose ``xb_egress_ready``
+was low when the skipped matching started, or an input whose VOQ has since
+been emptied. No cell departs over it. The matching of slot m+1 starts from
+the pointers of slot m, so a skip no longer passes a VOQ's turn to another
+input. Under a repeating skip pattern the base revision can pass the same
+VOQ over for good (Arrowroot-SCH Queue Protocol Models, section 6.1, F1).
 
 8. Credits
 ==========
@@ -475,4 +524,7 @@ Several grants to one input                         One is accepted by its point
   credits.
 * The crossbar applies ``xb_cfg_en`` and ``xb_cfg_sel`` for the eight cycles
   that start with ``xb_cfg_valid``.
+* In the ECO revision the crossbar must accept the configuration that
+  follows a skip as it is reissued, whatever its ``xb_egress_ready`` was.
+  No cell is sent over it.
 * ``scan_en`` is low in functional mode, and ``scan_out`` is not used there.

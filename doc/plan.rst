@@ -55,6 +55,13 @@ Module                 Qty   Function                                           
 ``sch_regs``           1     Core-side registers and counters                      (above)
 =====================  ====  ====================================================  ========
 
+The estimates add up to about 46,000 instances. The first full-size
+synthesis counted 63,944, with ``sch_match`` and ``sch_request`` 61% and 43%
+above their estimates, so the planned size is about 64,000 synthesized
+instances (design review C3). Taps and end caps, about 1,700 port buffers,
+the clock tree, repair and a few thousand hold cells bring the routed block
+to about 72,000 instances.
+
 Wrappers keep the kit's cells out of the functional RTL: ``sch_ram`` for the
 register files, ``sch_clock_gate`` for ``ICGx1``, ``sch_sync`` and
 ``sch_reset_sync`` for the synchronizers.
@@ -78,6 +85,52 @@ registers reset like the others.
 Each reset passes a two-stage synchronizer of its own clock, and every
 flip-flop has a synchronous reset or none. The minimum reset lengths and the
 effect of each reset alone are given in the interface specification, section 3.
+
+3.1 Clock tree
+--------------
+
+The register clock pins must see at most 60 ps of slew at TT. The leaf
+clusters and buffers are sized from that limit and the sink load, using the
+TT Liberty figures in the following table.
+
+==========================  ==================================================
+Item                        Value
+==========================  ==================================================
+Clock pin of ``SDFHx1``     0.49 fF
+Clock wire                  0.15 to 0.18 fF/um, 46 ohm/um on M2 and M3
+``BUFx12`` output slew      about 7 ps + 0.70 ps/fF (rise, 40 ps input)
+``BUFx8`` output slew       about 8 ps + 1.0 ps/fF
+``BUFx4`` output slew       about 8 ps + 1.9 ps/fF
+==========================  ==================================================
+
+A cluster of 20 sinks within 20 um needs about 65 um of wire, so a leaf
+drives about 10 fF of pins and 11 fF of wire. ``BUFx12`` gives 21 ps at that
+load and ``BUFx4`` 45 ps, and the 10 um branch to the farthest pin adds
+under 5 ps. The tree therefore uses clusters of at most 20 sinks and 20 um
+(``CTS_CLUSTER_SIZE``, ``CTS_CLUSTER_DIAMETER``) and the buffers ``BUFx4``,
+``BUFx8`` and ``BUFx12``. The tree builder's own choice, 20 sinks within
+50 um, allows about 160 um of leaf wire (37 fF, 33 ps from ``BUFx12``) and
+50 um branches, which add about 20 ps at the far pin, so a leaf placed off
+its cluster's centre passes the limit. The first routed pass read 88 ps on a
+leaf 40 um from its registers.
+
+The ``clk_core`` pin is on the south edge, about 110 um from the tree's
+root, and that wire gave the root buffer 88 ps of input slew at TT. The
+tree stage puts a ``BUFx12`` at the pin and another every 50 um along the
+way, so that no segment carries more than about 20 ps of slew.
+
+The register-file clock pins are taken off the tree before it is built and
+each gets its own ``BUFx12`` fed from the nearest register leaf's input, so
+that the memories are clocked at the registers' depth.
+
+3.2 Hold margin
+---------------
+
+Setup uncertainty is 40 ps and hold uncertainty 8 ps in both modes. Repair
+after the tree works to a hold margin on top of the uncertainty. On the
+first routed pass the worst hold slack was +13.4 ps after the tree stage
+and +6.3 ps at sign-off, a drift of 7.1 ps. The hold margin is 10 ps, that
+drift and 2.9 ps more. It was 15 ps before.
 
 4. Memories
 ===========
@@ -230,11 +283,45 @@ three pin columns.
 6.3 Pins
 --------
 
-Pins are placed by interface. The bus pins use M4 and M6 at one-track
-spacing. At the M4 pitch of 48 nm and the M6 pitch of 64 nm the 513 pins of
-one edge take about 16 um when split between the two layers. The remaining
-west pins (arrivals and credits, 190) and east pins (configuration,
-departures and crossbar status, 382) are spread over their rows' height.
+Pins are placed by interface. The bus pins of each edge use every second
+track of M4 and M6 in the south band. The band's track use is given in the
+following table.
+
+===============================  ==========  ==========  ==========
+Item                             M4          M6          Both
+===============================  ==========  ==========  ==========
+Pitch                            48 nm       64 nm
+Tracks per um of height          20.8        15.6        36.5
+Bus pins per um (every second)   10.4        7.8         18.2
+===============================  ==========  ==========  ==========
+
+The 513 pins of one edge therefore take 513 / 18.2 = 28.1 um, from one row
+above the core's bottom edge to about 30.6 um. The bus runs across the band
+at its pins' heights, so it uses half of the M4 and M6 tracks over the
+28.1 um band and leaves the other half, 18.2 tracks per um, to the cells
+beneath. The band is the same on both edges, so that a bit keeps its
+height from the west pin through both stages to the east pin. The lowest
+memory row ends about 52 um above the core's bottom edge, and the space
+between the band and that row is free of bus wires. With every track in
+use, the band was 14 um tall, the bus took every M4 and M6 track over it,
+and the cells beneath could only route on M2, M3, M5 and M7 (design review
+C1).
+
+The remaining west pins (arrivals and credits, 190) and east pins
+(configuration, departures and crossbar status, 382) are spread over their
+rows' height.
+
+6.4 Bus stage regions
+---------------------
+
+Each bus stage (513 scan flip-flops of 0.36 um2 and a clock gate, about
+190 um2) is held in an exclusive region as tall as the pin band, 28.1 um,
+centred at one third and two thirds of the core width. The region is wide
+enough for its cells at a local density of 60%, about 11.5 um, so that
+each region takes about 125 um2 of the band beyond its cells. The earlier
+20 x 44 um fences were 17% filled and took about 1,450 um2 of the band from
+other cells. Clock and hold buffers of the stage are placed outside the
+region, beside it.
 
 7. Power grid
 =============
@@ -250,9 +337,21 @@ The static drop limit is 3% of the supply per rail.
 =======
 
 Every flip-flop is a scan flip-flop. Eight chains run on ``clk_core`` and one
-on ``clk_ctl``, stitched by location after global placement, and no chain ends
-on the first stage of a synchronizer. The scan ports stand in the RTL with
-``scan_out`` tied low until stitching.
+on ``clk_ctl``, and no chain ends on the first stage of a synchronizer. The
+scan ports stand in the RTL with ``scan_out`` tied low until stitching.
+
+The chains are stitched twice. After global placement the flip-flops are
+grouped by the clock gate in front of them, the groups are ordered along a
+serpentine by their centres, each group is a serpentine of its own, and the
+order is cut into eight chains of equal length. After the tree is built,
+and before hold repair, each chain keeps its flip-flops and ports but is
+reordered by clock leaf: the leaves in the order the chain first reaches
+them, and each leaf's flip-flops by a nearest-neighbour walk. A QN to SI
+link between two flip-flops of one leaf sees no clock skew, so it needs a
+hold cell only where the clock-to-output and wire delay fall short of the
+SI hold time, the uncertainty and the margin. The flow prints the links'
+hold slack before and after the reordering, split by whether the two
+flip-flops share a leaf or a clock gate.
 
 9. Timing exceptions
 ====================
@@ -303,3 +402,50 @@ count of cycles. No outcome of the control-port handshake therefore depends
 on that one cycle. The testbench's ``resets`` run resets each domain in each
 cycle of a control transfer and checks that no access is repeated or
 acknowledged twice.
+
+10. ECO revision
+================
+
+The ECO revision changes what a skip does to the matcher (interface
+specification, section 7.4) and nothing else. It is made by script on the
+routed base database, within 300 added, resized or moved instances, with
+the macros, pins and clock tree unchanged. The RTL therefore confines the
+change to the enables of two clock gates in ``sch_match``.
+
+Each register group that a skip concerns sits behind one ``sch_clock_gate``
+whose enable is a single load term ORed with the synchronous reset. In the
+base revision the load term of all three groups is ``slot_end``, the
+register that is high in slot cycle 7. The ECO load terms are given in the
+following table, where ``skip`` is the register that samples
+``xb_slot_skip`` in every cycle and so holds the value of slot cycle 6 in
+slot cycle 7.
+
+========================  =====  ==========================  ==========================
+Register group            Bits   Clock gate                  ECO load term
+========================  =====  ==========================  ==========================
+Pointers, accept masks    1,344  ``u_pointer_gate``          ``slot_end & ~skip``
+Configuration register    192    ``u_configuration_gate``    ``slot_end & ~skip``
+Dequeue list              192    ``u_dequeue_gate``          ``slot_end``, unchanged
+========================  =====  ==========================  ==========================
+
+The reset term of both gates stays, so a core reset clears both groups in
+any slot and wins over a skip. The dequeue list, the snapshot term p and
+SKIP_COUNT already treat a skip alike in both revisions and are not
+touched. The configuration register keeps the clear by ``skip`` on its data
+inputs. It can no longer act in the ECO revision, because the register then
+loads only in reset or with ``skip`` low, but removing it would touch 192
+data inputs for no change at the ports.
+
+In the netlist the change is one gate ahead of each of the two enables, or
+one shared by both, fed by ``slot_end``, ``skip`` and the reset. No
+flip-flop is added. The new paths run from two registers to the gates'
+enable pins within one cycle, away from the matcher recurrence. The counts
+of added and resized instances and the slack of those paths come from the
+ECO run.
+
+The RTL change and the matching changes of the reference model and
+testbench (Arrowroot-SCH Verification, section 6.1) are one patch in
+``eco/``. ``make eco-rtl`` copies ``rtl/``, ``tb/`` and ``design.json`` to
+``build/eco/src`` and applies it there, so the frozen sources still build
+the base. The sign-off configuration ``arrowroot_sch_eco`` judges that copy
+against the base revision's limits.

@@ -139,9 +139,10 @@ low and the dequeue list is empty after a core reset.
 
 Each link bank is a ``LINK_DEPTH`` x (row width + 19) ``sch_ram``, 26 bits
 wide with 128 rows and 25 bits wide with 64. An entry holds the row of the
-next cell and that cell's length and flags. The bank has no registers. The
-read and write ports are selected from the two table banks by their enables,
-and the read data goes to both.
+next cell and that cell's length and flags. The bank has no registers
+besides the assertion flag of section 8. The read and write ports are
+selected from the two table banks by their enables, and the read data goes
+to both.
 
 5. Departure lane (``sch_depart``)
 ==================================
@@ -238,8 +239,12 @@ Module             Condition that fails
 ``sch_depart``     Both table banks dequeue in one cycle
 =================  ==========================================================
 
-The link bank has no reset, so its checks use case inequality and pass while
-the enables are still unknown after power-up.
+Every check is held off until the end of the first core reset cycle, since
+until then the stage valid bits hold whatever the power-up state gave them.
+A flag in each module records that cycle. Only the assertions read it, so
+synthesis removes it, and the link bank takes the core reset for this flag
+alone. The link checks also use case inequality, so unknown enables pass in
+a four-state simulation.
 
 9. Size
 =======

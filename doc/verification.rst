@@ -218,6 +218,53 @@ models       The cases of the Arrowroot-SCH Queue Protocol Models,   The expecte
              around the wrap of E and D
 ===========  ======================================================  ===============================================
 
+6.1 ECO revision
+----------------
+
+The ECO revision is tested by the same twelve runs on the patched RTL,
+reference model and testbench, which ``make eco-rtl`` writes to a copy of
+the sources. The patched model holds the pointers and the configuration
+register on a skip, as section 7.4 of the Arrowroot-SCH Interface
+Specification states for that revision. A configuration that follows a skip repeats an older matching, so
+the assertions on empty VOQs and on ready outputs skip it, and the checks in
+the table below are added to every run.
+
+=============================  ==================================================
+Check                          How it is checked
+=============================  ==================================================
+Held configuration             In slot cycle 0 after a slot whose
+                               ``xb_slot_skip`` was high in cycle 6,
+                               ``xb_cfg_en`` and ``xb_cfg_sel`` equal those of
+                               the slot before, and ``xb_cfg_valid`` is high
+                               while ``cr_ready`` is
+No departure of a skipped      No ``dep_valid`` in slot cycles 3 to 7 of the
+matching                       slot after the skipped one, or in cycles 0 to 2
+                               of the slot after that
+Service (F1 only)              A VOQ in the snapshot whose input and output are
+                               free at slot start is matched within two such
+                               slots. Skipped slots neither count nor restart
+                               the count
+=============================  ==================================================
+
+Two runs gain cases of their own in the patched testbench, as listed in the
+next table. Both still compare every port with the model in every cycle.
+
+===========  ======================================================  ===============================================
+Run          ECO cases                                               Checks
+===========  ======================================================  ===============================================
+skip         After the base cases, one, two and three skips in a     Each VOQ is connected once per cell and once
+             row from the first, second or third match of one-,      more per reissue, and departs once per cell.
+             two- and three-cell VOQs, inputs with c <= 5 and        The VOQs of a case are first connected in the
+             c >= 6 apart (36 cases). Skips in every slot from a     same slot, and the reissued configurations
+             core reset through the second ready slot, with a cell   with a connection are counted. After the ready
+             from every input in the first (two cases). A skip of    skips every VOQ is connected once, in ready
+             a full configuration with a core reset whose first      slot 4. The configuration is empty once the
+             cycle lies from 1 cycle before to 9 cycles after the    reset ends
+             skip sample (11 cases)
+models       F1 with input 0 keeping VOQ(0,0) filled, so that the    VOQ(0,0) departs at least five times in the
+             pattern runs with all three VOQs backlogged             five patterns, and the service check holds
+===========  ======================================================  ===============================================
+
 7. Results
 ==========
 
@@ -249,84 +296,63 @@ models       269,597      1,049,978
 
 The twelve runs took 12.9 s of processor time together, 10.4 s of it in the
 models run, whose case Q7 needs 2^15 + 32 cells through one VOQ. Coverage is
-given in the next table.
+given in the next table. It was repeated with
+``--only lock,design,bench,coverage,mutants`` after the RTL assertions were
+held off until the first reset cycle, whose flags added lines and branches
+that are all reached. The runs gave the same figures as before.
 
 ==========  ============================
 Check       Result
 ==========  ============================
-Lines       99.5% (395 of 397 reached)
-Branches    98.7% (148 of 150 reached)
+Lines       99.5% (408 of 410 reached)
+Branches    98.7% (155 of 157 reached)
 ==========  ============================
 
 The line and branch not reached are a default item of the control-port state
 case and one else branch of the slot controller.
 
-The twelve runs were repeated outside sign-off on the RTL from three random
-register starts and from all ones, with the RTL's own assertions off, and all
-passed. The skip run was repeated in the same way after its per-VOQ case was
-added.
+The twelve runs were also repeated outside sign-off on the RTL from three
+random register starts and from all ones, with the RTL's own assertions on.
+The bench was built by Verilator with ``--x-initial unique`` and run with
+``+verilator+rand+reset+2 +verilator+seed+N`` for N from 1 to 3, and with
+``+verilator+rand+reset+1``. All 48 runs passed. The RTL assertions wait
+until a core reset cycle has ended, because until then the valid bits of the
+queue-table stages hold whatever the start gave them. Before that change,
+seed 3 and the all-ones start stopped at the first clock edge on the
+departure lane and link bank assertions.
 
 7.2 Mutants
 -----------
 
-Each draw was run with
-``signoff run signoff/arrowroot_sch.toml --only mutants``, with the seed
-given in the table. The bars are 26 of 30 for all modules and 14 of 20 for
-control logic. The table gives the draws before and after the per-VOQ skip
-case was added to the skip run.
+The draws were run with the commands below, the default draw without a
+seed. The bars are 26 of 30 for all modules and 14 of 20 for control logic.
 
-=========  ==================  ==================  =============  =============
-Draw       All, before         All, after          Control,       Control,
-                                                   before         after
-=========  ==================  ==================  =============  =============
-default    30 of 30 (1         30 of 30 (1         20 of 20       20 of 20
-           proved equivalent)  proved equivalent)
-seed 3     26 of 30            27 of 30            19 of 20       19 of 20
-seed 2     not run             29 of 30 (2 set     not run        19 of 20
-                               aside)
-=========  ==================  ==================  =============  =============
+::
 
-The mutant that the new case catches (seed 3, number 2) holds the term
-``final_valid[row] && !skip`` of row 2 at 1 for column 14. A skipped match of
-a one-cell VOQ(2,14) then still counts in p, so the VOQ is not requested in the
-next slot and is connected one slot late. The earlier skip cases used other
-outputs for input 2. The new case skips a one-cell match on every VOQ, so it
-covers the same term of all 1024 cells.
+   signoff run signoff/arrowroot_sch.toml --only mutants -j 3
+   signoff run signoff/arrowroot_sch.toml --only mutants -j 3 --seed 2
+   signoff run signoff/arrowroot_sch.toml --only mutants -j 3 --seed 3
 
-The survivors below remain. None of them changes a port under the conditions
-that the specification states, so none can be caught by a test of it. Each
-was left undecided by the tool's own proof, which stops after about a minute
-on a design of this size.
+The table gives the figures on the current sources. The assertion flags of
+the RTL are removed before the draw, so the draws are the same as on the
+sources before them, and so are the verdicts.
 
-======  ============================================  ==========================================================
-Draw    Mutant                                        Reason no specified behaviour differs
-======  ============================================  ==========================================================
-seed 3  sch_match.sv line 33: bit 1 of grant          Only the compare of position 11 is changed. For every
-        pointer 2 held at 1 in the thermometer        pointer value P from 0 to 31, 11 >= P and 11 >= (P OR 2)
-        compare                                       give the same result, so the mask never changes
-seed 3  sch_ctl_port.sv line 108: ``state[0]`` held   The read data then also loads in IDLE while the
-        at 1 in ``state == BUSY`` of the read-data    synchronized acknowledge is high. The core drops its
-        load                                          acknowledge within three core cycles of the request
-                                                      falling, which is less than one control cycle, so the
-                                                      control side is in DONE until the acknowledge has gone.
-                                                      Even if reached, no access is performed after the last
-                                                      load, so the core read data equals ``ctl_rdata``
-seed 3  sch_arrival.sv line 116: the reset of lane    The bit takes the accept of the first reset cycle in the
-        0 ``decided_valid`` lost                      second one, while every register that reads it is still
-                                                      in reset. It would show only for a reset of one cycle,
-                                                      against the minimum of 48
-seed 3  sch_qtable.sv line 85: read enable of bank    Extra reads of the queue table. The registers that take
-        4 held on                                     the read data act on it only with their own valid bits,
-                                                      which come from a real read, so the data is never used
-seed 2  sch_qtable.sv line 85: read enable of bank    As above, for bank 1
-        1 held on
-seed 2  sch_match.sv line 130: grant-register gate    The grant register of output 18 also loads in accept
-        of output 18 held open                        cycles. The free flags, snapshot and pointers are the
-                                                      same as in the grant cycle before, so it loads the same
-                                                      grant. The value loaded in slot cycle 7 is replaced in
-                                                      cycle 0 before an accept cycle or the pointer staging
-                                                      reads it
-======  ============================================  ==========================================================
+=========  ===========================  ==========  ==================
+Draw       All modules                  Control     Survivors
+=========  ===========================  ==========  ==================
+default    30 of 30 (1 proved           20 of 20    none
+           equivalent)
+seed 2     29 of 30 (2 set aside)       19 of 20    0, 101
+seed 3     27 of 30                     19 of 20    3, 7, 9, 109
+=========  ===========================  ==========  ==================
+
+Before the per-VOQ case of the skip run was added, draw 3 caught 26 of 30
+over all modules. The mutant that the case catches (seed 3, number 2) holds
+the term ``final_valid[row] && !skip`` of row 2 at 1 for column 14. A skipped
+match of a one-cell VOQ(2,14) then still counts in p, so the VOQ is not
+requested in the next slot and is connected one slot late. The earlier skip
+cases used other outputs for input 2. The new case skips a one-cell match on
+every VOQ, so it covers the same term of all 1024 cells.
 
 Before the RTL existed, the bench was run against a copy of the model in the
 design's place. Altered copies of that stand-in were used to confirm that the
@@ -337,6 +363,139 @@ control reset of the request register, the core reset of the acknowledge,
 skip handling of the configuration, egress and enable sampling, stage 2 of the
 bus, ``dep_desc`` in reset, and the class increment of a single VOQ.
 
+7.3 Survivors
+-------------
+
+The tool's own proof left each survivor undecided after about a minute on a
+design of this size. Each is equivalent to the design under the condition
+given in the table, so no port can differ under the specification and no
+test of it can catch them. The reasoning for each follows the table.
+Sections named there are those of the Arrowroot-SCH Interface Specification.
+
+======  ======  ===========================================  =============================
+Draw    Number  Mutant                                       Equivalent
+======  ======  ===========================================  =============================
+seed 3  3       ``sch_match.sv`` line 33: bit 1 of GP(2)     For any inputs
+                held at 1 in the mask compare of position
+                11
+seed 3  7       ``sch_ctl_port.sv`` line 108: ``state[0]``   With the handshake of 10.1
+                held at 1 in ``state == BUSY`` of the        and the stated clocks
+                read-data load
+seed 3  9       ``sch_arrival.sv`` line 116: reset of lane   With core resets of two
+                0 ``decided_valid`` lost                     cycles or more (3.3)
+seed 3  109     ``sch_qtable.sv`` line 85: read enable of    For any inputs
+                table bank 4 held at 1
+seed 2  0       ``sch_qtable.sv`` line 85: read enable of    For any inputs
+                table bank 1 held at 1
+seed 2  101     ``sch_match.sv`` line 130: grant-register    For any inputs
+                clock gate of output 18 held open
+======  ======  ===========================================  =============================
+
+**Mask compare (seed 3, number 3).** The grant mask bit of output 2 at
+position 11 is 11 >= GP(2) in the design and 11 >= (GP(2) OR 2) in the
+mutant. The two differ only where bit 1 of GP(2) is 0 and GP(2) <= 11 <
+GP(2) + 2, which needs GP(2) to be 10 or 11. Both of these have bit 1 set, so
+the mask bit is the same for all 32 pointer values in every cycle.
+
+**Read-data load (seed 3, number 7).** The mutant loads ``ctl_rdata`` when
+``state[1]`` is 0 and the synchronized acknowledge is high, which adds IDLE
+to BUSY. Let control cycle k begin at edge E(k). If cycle k-2 or k-1 is a
+control reset cycle, both synchronizer stages are cleared and the
+synchronized acknowledge is low in cycle k. Otherwise it is the core
+acknowledge as sampled at E(k-1). The core acknowledge is a register of the
+core's two-stage synchronized request, so it is high at E(k-1) only if the
+crossing request was high two to three core cycles (2.5 ns to 3.75 ns)
+before E(k-1), which lies in cycle k-2. The crossing request is ``state[0]``,
+high only in BUSY, so the machine was in BUSY in cycle k-2. BUSY is left
+only for DONE, and DONE for IDLE only when the registered request is low.
+The machine can therefore be in IDLE in cycle k only if it went from BUSY to
+DONE at E(k-1) and ``ctl_req`` was sampled low at E(k-1). ``ctl_ack`` rises
+at that same edge, and the requester holds ``ctl_req`` until it has seen
+``ctl_ack`` high, so the machine is in DONE in cycle k. A core reset can
+only lower the core acknowledge. The extra load never occurs.
+
+**Lost reset (seed 3, number 9).** Let R1 to Rn be the cycles of a core
+reset. ``lane_valid`` is cleared at the end of R1, so ``accept`` is 0 from R2
+on. Without its reset, lane 0's ``decided_valid`` loads ``accept`` at every
+edge, so it can differ from the design only in R2, where it holds the accept
+of an arrival in the cycle before R1. In R2 it is read by the ARRIVAL_COUNT
+counter, by ``delay_valid`` and, through the same-slot select of the reload
+class, by the class registers. All of these take their reset values at the
+end of R2, so from R3 on the mutant holds the same state as the design. The
+difference could reach a port only after a reset of one cycle, and 3.3 sets
+the minimum at 48.
+
+**Table read enable (seed 3, number 109, and seed 2, number 0).** The bank's
+table memory then reads at every edge instead of only for a dequeue or an
+enqueue. Its read data is registered and held while the read enable is low,
+so the two differ only in a cycle that follows a cycle without a real read.
+In the cycle after a real read (stage-1 valid high) both hold the row just
+read, and the memory contents stay equal because every write-back is built
+from such data. The read data goes only to the stage-2 registers, and their
+data acts only with the stage-2 valids: the link read and write enables, the
+reload and departure valid, and the write-back valid. With both valids low
+the differing data still reaches the link bank's address and data selects,
+the reload class, the departure descriptor and the stage-3 row. The link
+bank reads and writes only on an enable, however, and the class registers,
+``dep_desc``, the credits and the table write port each take data only with
+their valid. No other register differs, and no port does.
+
+**Grant-register gate (seed 2, number 101).** The grant register of output
+18 then also loads at the end of the accept cycles (slot cycles 1, 3, 5 and
+7). A column's grant depends on the snapshot and the grant pointer, which
+change only at the end of slot cycle 7, and on the free flags, which change
+only at the end of accept cycles and in reset. None of these changes at the
+end of a grant cycle, so in each accept cycle the column computes the grant
+of the grant cycle before it, and the extra load writes the value that the
+register already holds. In a reset cycle both load 0. In the first cycle out
+of reset (slot cycle 7) the free flags are still 0, so the extra load writes
+0 again. The register holds the same value as in the design in every cycle.
+
+7.3 ECO revision
+----------------
+
+The figures below are from ``make eco-rtl`` and then
+``signoff run signoff/arrowroot_sch_eco.toml --only lock,design,bench,coverage,mutants``.
+All twelve runs passed on the patched sources with no mismatch, in 19.8 s
+together. The runs without ECO cases gave the figures of the base revision
+(7.1). The two runs with ECO cases are given in the table.
+
+===========  ===========  ==========  ==================================================
+Run          Core cycles  Departures  Figures
+===========  ===========  ==========  ==================================================
+skip         15,150       7,801       36 held configurations with a connection reissued
+models       269,749      1,049,998   Longest wait of a VOQ in F1 one slot
+===========  ===========  ==========  ==================================================
+
+Lines reached 99.5% (408 of 410) and branches 98.7% (155 of 157). The line
+and branch not reached are those of the base revision. The mutant draws are
+given in the next table. The default draw is from the final sources. Seeds
+3 and 2 were drawn with the same patch over an earlier state of the base
+RTL and were not repeated.
+
+=========  ==========================  =============
+Draw       All                         Control
+=========  ==========================  =============
+default    30 of 30 (1 proved          20 of 20
+           equivalent)
+seed 3     27 of 30                    19 of 20
+seed 2     29 of 30 (2 set aside)      19 of 20
+=========  ==========================  =============
+
+The survivors are of the kinds listed in 7.2: the grant-pointer compare at
+position 11, the read-data load of the control port, the reset of lane 0
+``decided_valid``, extra queue-table reads (banks 1 and 4), and the grant
+register gate of output 18 held open. Mutants of the new enable term
+(``skip`` inverted in the pointer load, ``skip`` stuck at 0) were drawn and
+caught.
+
+The patched testbench was also run on Verilator outside sign-off against
+the base RTL. With the patched model the skip and models runs failed on port
+mismatches. With the base model as well, they failed on the held
+configuration check, on the service check (VOQ(0,0) not served in up to
+nine slots) and on the F1 departure count. A copy of the ECO sources whose
+dequeue list is not cleared by a skip failed the departure check.
+
 8. Not covered
 ==============
 
@@ -345,5 +504,5 @@ The following is not checked by this bench:
 * ``scan_out`` and shift mode.
 * The 64-row link banks (ROW drops and 8 credits), because the bench does not
   override the design's parameters.
-* The ECO revision, which reissues the held configuration on a skip.
+* The ECO revision on a netlist, which waits for the physical ECO.
 * Runs on the synthesized and routed netlists, which wait for the flow.

@@ -215,6 +215,28 @@ module arrowroot_sch #(
       .write_data   (link_write_data)
     );
 
+    // Link bank checks. The enables come from queue-table stages that hold
+    // any value from a random start until the end of the first reset cycle,
+    // so the checks wait for a reset to have passed.
+`ifndef SYNTHESIS
+    logic link_reset_seen = 1'b0;
+
+    always_ff @(posedge clk_core) begin
+      if (core_reset) begin
+        link_reset_seen <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk_core) begin
+      if (link_reset_seen && !core_reset) begin
+        assert (link_read_enable !== 2'b11)
+          else $error("link bank %0d: two reads in one cycle", lane);
+        assert (link_write_enable !== 2'b11)
+          else $error("link bank %0d: two writes in one cycle", lane);
+      end
+    end
+`endif
+
     sch_depart #(
       .LANE (lane)
     ) u_depart (

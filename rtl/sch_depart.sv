@@ -70,11 +70,31 @@ module sch_depart #(
   // Assertions
   // --------------------------------------------------------------------------
 
+  // The bank stages hold any value from a random start until the end of the
+  // first reset cycle, so the check waits for a reset to have passed. Synthesis
+  // reads the check as it stood at RTL freeze, so the netlist is unchanged.
+`ifdef SYNTHESIS
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (bank_departure_valid !== 2'b11)
         else $error("departure lane %0d: both banks dequeue in one cycle", LANE);
     end
   end
+`else
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !reset) begin
+      assert (bank_departure_valid !== 2'b11)
+        else $error("departure lane %0d: both banks dequeue in one cycle", LANE);
+    end
+  end
+`endif
 
 endmodule

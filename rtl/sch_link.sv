@@ -52,6 +52,9 @@ module sch_link #(
   // Assertions
   // --------------------------------------------------------------------------
 
+  // In simulation these checks sit beside the bank's instance, where the
+  // core reset is seen, so that they wait for a reset to have passed.
+`ifdef SYNTHESIS
   // Case inequality lets unknown enables pass before the queue tables have
   // been reset, since this bank has no reset of its own.
   always_ff @(posedge clk) begin
@@ -60,5 +63,6 @@ module sch_link #(
     assert (write_enable !== 2'b11)
       else $error("link bank %0d: two writes in one cycle", LANE);
   end
+`endif
 
 endmodule

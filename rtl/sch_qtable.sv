@@ -245,6 +245,11 @@ module sch_qtable #(
   // Assertions
   // --------------------------------------------------------------------------
 
+  // The pipeline stages hold any value from a random start until the end of
+  // the first reset cycle, so the checks wait for a reset to have passed.
+  // Synthesis reads the checks as they stood at RTL freeze, so the netlist
+  // is unchanged.
+`ifdef SYNTHESIS
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(sweep_active && stage3_valid))
@@ -253,5 +258,23 @@ module sch_qtable #(
         else $error("queue-table bank %0d: dequeue of empty row %0d", BANK, stage1_address);
     end
   end
+`else
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !reset) begin
+      assert (!(sweep_active && stage3_valid))
+        else $error("queue-table bank %0d: sweep and write-back in one cycle", BANK);
+      assert (!(stage1_dequeue && count_empty))
+        else $error("queue-table bank %0d: dequeue of empty row %0d", BANK, stage1_address);
+    end
+  end
+`endif
 
 endmodule
