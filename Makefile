@@ -128,7 +128,14 @@ check-floorplan-fails:
 	fi
 	grep -qF 'FAIL macro g_lane[1].u_link.u_link.g_depth128.u_macro has its M4 pins off the M4 tracks' \
 	  $(FLOW_LOGS)/check_floorplan_macro.log
-	@echo "check-floorplan-fails: the moved pin, the wrong outline and the off-track register file were rejected as expected"
+	if $(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	     RUN_LOG_NAME_STEM=check_floorplan_bus_pins CHECK_DATABASE=$(CHECK_DATABASE) \
+	     CHECK_EDIT=$(CURDIR)/tests/cases/bus_pins_adjacent.tcl; then \
+	  echo "check-floorplan-fails: the bus pin beside its neighbour was not found"; exit 1; \
+	fi
+	grep -qE 'FAIL bus pins on the west edge stand 0.0[0-9]+ um apart on M[46]' \
+	  $(FLOW_LOGS)/check_floorplan_bus_pins.log
+	@echo "check-floorplan-fails: the moved pin, the wrong outline, the off-track register file and the crowded bus pin were rejected as expected"
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -162,7 +169,8 @@ include flow/checks.mk
 
 # From a clean checkout this builds the level to GDS, runs the project's own
 # checks on the final database and then the sign-off command, whose figures
-# go to runs/signoff.csv. A failing own check does not stop the others.
+# go to runs/signoff.csv. The ECO revision follows on the routed base
+# (eco/eco.mk). A failing own check or revision does not stop the others.
 SIGNOFF_CORES  ?= 8
 SIGNOFF_OUT    ?= build/signoff/arrowroot_sch
 FINAL_DATABASE := $(FLOW_RESULTS)/6_final.odb
@@ -172,7 +180,8 @@ FINAL_DATABASE := $(FLOW_RESULTS)/6_final.odb
 signoff-checks: gds
 	status=0; \
 	$(MAKE) --no-print-directory -k checks clock-tree \
-	  CHECKS_DATABASE=$(FINAL_DATABASE) PLACED_DATABASE=$(FINAL_DATABASE) || status=1; \
+	  CHECKS_DATABASE=$(FINAL_DATABASE) PLACED_DATABASE=$(FINAL_DATABASE) \
+	  SCAN_CHAIN_DIR=$(FLOW_WORK)/scan_tree || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_DATABASE=$(FINAL_DATABASE) || status=1; \
 	exit $$status
 
@@ -181,6 +190,7 @@ signoff: gds
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	signoff run signoff/arrowroot_sch.toml -D results=$(FLOW_RESULTS) --record \
 	  -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -196,6 +206,12 @@ bench:
 # Murphi models, outside CI (Debian package rumur)
 model:
 	$(MAKE) -C model
+
+# ----------------------------------------------------------------------------
+# ECO revision
+# ----------------------------------------------------------------------------
+
+include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

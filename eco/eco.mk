@@ -1,0 +1,104 @@
+# ----------------------------------------------------------------------------
+# eco.mk
+# Patched sources, physical ECO and sign-off of the ECO revision
+# ----------------------------------------------------------------------------
+
+ECO_SOURCES  := build/eco/src
+ECO_PATCH    := eco/arrowroot_sch_eco.patch
+ECO_FUNCTION := build/signoff/eco_function
+ECO_CORES    ?= 3
+
+ECO_RESULTS  := $(FLOW_WORK)/results/asap7/arrowroot_sch/eco
+ECO_LOGS     := $(FLOW_WORK)/logs/asap7/arrowroot_sch/eco
+ECO_REPORTS  := $(FLOW_WORK)/reports/asap7/arrowroot_sch/eco
+
+.PHONY: eco-rtl eco-bench eco-synth eco-route eco signoff-eco signoff-eco-checks
+
+# rtl/ and tb/ stay frozen so that make still builds the base. design.json
+# names its files from the project root, so the copy's entries are moved
+# under the copy after patching.
+eco-rtl:
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb design.json $(ECO_SOURCES)/
+	patch -d $(ECO_SOURCES) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch \
+	  < $(ECO_PATCH) || { echo "eco-rtl: $(ECO_PATCH) does not apply to the current sources"; exit 1; }
+	sed -i -E 's#"(rtl|tb)/#"$(ECO_SOURCES)/\1/#g' $(ECO_SOURCES)/design.json
+
+eco-bench: eco-rtl
+	signoff run signoff/arrowroot_sch_eco.toml --only lock,design,bench,coverage,mutants \
+	  -j $(ECO_CORES) --out $(ECO_FUNCTION)
+
+# ----------------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------------
+
+# The patched sources are mapped with the base revision's synthesis settings
+# as the flow variant eco. The netlist is the sign-off reference of the ECO
+# and the source of the cones that the physical ECO copies.
+ECO_ORFS  = $(ORFS) FLOW_VARIANT=eco
+ECO_LATER = $(LATER) FLOW_VARIANT=eco
+
+eco-synth: eco-rtl
+	$(STAGE) eco-netlist - $(ECO_RESULTS)/1_2_yosys.v \
+	  $(ECO_SOURCES)/rtl/*.sv flow/config.mk@Design flow/config.mk@Synthesis \
+	  -- $(ECO_ORFS) RTL_FILES="$$(echo $(CURDIR)/$(ECO_SOURCES)/rtl/*.sv)" \
+	     do-yosys-canonicalize do-yosys
+
+# ----------------------------------------------------------------------------
+# Physical ECO
+# ----------------------------------------------------------------------------
+
+# The two clock-gate enables that the patch changes. Their fan-in cones are
+# copied from the patched netlist onto the routed base.
+ECO_PINS := u_match.u_pointer_gate.u_icg/ENA u_match.u_configuration_gate.u_icg/ENA
+
+# Start database, by its name among the base revision's results
+ECO_START ?= 6_final
+
+# The router reads the whole block again, so it gets the base route's cores
+ECO_ROUTE_CORES ?= $(ROUTE_CORES)
+
+eco-route: eco-synth finish
+	$(STAGE) eco-cones eco-netlist $(ECO_RESULTS)/eco_cones.txt \
+	  eco/eco_cones.tcl \
+	  -- $(ECO_LATER) run RUN_SCRIPT=$(CURDIR)/eco/eco_cones.tcl \
+	     RUN_LOG_NAME_STEM=eco_cones ECO_PINS="$(ECO_PINS)"
+	$(STAGE) eco-route finish $(ECO_RESULTS)/6_1_fill.odb \
+	  eco/eco_route.tcl $(ECO_RESULTS)/eco_cones.txt $(LATER_CONFIG)@Detailed\ route \
+	  -- $(ECO_LATER) NUM_CORES=$(ECO_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/eco/eco_route.tcl \
+	     RUN_LOG_NAME_STEM=eco_route ECO_START=$(ECO_START)
+
+# The stock final report and GDS merge, as the base's finish runs them
+eco: eco-route
+	$(STAGE) eco-finish eco-route $(ECO_RESULTS)/6_final.odb \
+	  flow/final_layer_rc.tcl flow/final_corners.tcl $(LATER_CONFIG)@Finish \
+	  -- $(ECO_LATER) do-6_report
+	$(STAGE) eco-gds eco-finish $(ECO_RESULTS)/6_final.gds \
+	  -- $(ECO_LATER) do-gds
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+ECO_SIGNOFF_OUT ?= build/signoff/arrowroot_sch_eco
+ECO_DATABASE    := $(ECO_RESULTS)/6_final.odb
+
+# The project's own checks on the ECO database, with the patched RTL for
+# the four-state simulation. Their logs go to a folder of their own.
+signoff-eco-checks: eco
+	status=0; \
+	scripts/fourstate.sh $(CHECKS_DIR)/eco/fourstate $(ECO_SOURCES)/rtl || status=1; \
+	$(MAKE) --no-print-directory -k scan-shift slvt-share bus-stages clock-tree \
+	  CHECKS_DIR=$(CHECKS_DIR)/eco CHECKS_DATABASE=$(ECO_DATABASE) \
+	  PLACED_DATABASE=$(ECO_DATABASE) SCAN_CHAIN_DIR=$(FLOW_WORK)/scan_tree || status=1; \
+	$(MAKE) --no-print-directory check-floorplan FLOW_VARIANT=eco \
+	  CHECK_DATABASE=$(ECO_DATABASE) || status=1; \
+	exit $$status
+
+signoff-eco: eco
+	status=0; \
+	$(MAKE) --no-print-directory signoff-eco-checks || status=1; \
+	signoff run signoff/arrowroot_sch_eco.toml -D results=$(ECO_RESULTS) -D base=$(FLOW_RESULTS) \
+	  --record -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	exit $$status
