@@ -72,8 +72,12 @@ export DETAILED_ROUTE_ARGS    = -droute_end_iter 64 -save_guide_updates \
 export POST_DETAIL_ROUTE_TCL  = $(PROJECT_ROOT)/flow/route_drt_repair.tcl
 
 # Repair on parasitics extracted from the routed wires: the first routed
-# pass missed setup by 11.9 ps and slew on 25 pins, all met at global route
-export ROUTE_REPAIR           = 1
+# pass missed setup by 11.9 ps and slew on 25 pins, all met at global route.
+# It is off in the router's session. Its second detailed route repeats the
+# router's whole pin-access pass, and the sign-off round for ECOs (read the
+# routed database and sign-off's parasitics, repair, route the changed nets)
+# serves the same purpose as a stage of its own.
+export ROUTE_REPAIR_IN_SESSION   = 0
 export ROUTE_REPAIR_SETUP_MARGIN = 10
 export ROUTE_REPAIR_HOLD_MARGIN  = 10
 

@@ -14,11 +14,12 @@
 # incremental update stops with a segmentation fault.
 #
 # The route as the router first left it is written to 5_2_route_drt.odb
-# ahead of any change. With ROUTE_REPAIR = 0 the hook stops there.
+# ahead of any change. Unless ROUTE_REPAIR_IN_SESSION is 1 the hook stops
+# there.
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
-if {![env_var_exists_and_non_empty ROUTE_REPAIR] || !$::env(ROUTE_REPAIR)} {
-  puts "Route repair: off (ROUTE_REPAIR)"
+if {![env_var_exists_and_non_empty ROUTE_REPAIR_IN_SESSION] || !$::env(ROUTE_REPAIR_IN_SESSION)} {
+  puts "Route repair: off (ROUTE_REPAIR_IN_SESSION)"
   return
 }
 
@@ -33,11 +34,22 @@ if {[catch {unset_case_analysis [get_ports scan_en]}]} {
 # Parasitics of the routed wires
 # ----------------------------------------------------------------------------
 
+# extract_parasitics drops the router's patches from the wires that it
+# reads, and the stage writes its database after this hook. The routed
+# database is therefore extracted in a session of its own, and this session
+# only reads the SPEF.
 proc route_repair_extract {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set database $::env(RESULTS_DIR)/$name.odb
   set spef $::env(RESULTS_DIR)/$name.spef
-  write_spef $spef
+  file delete $spef
+  orfs_write_db $database
+  set ::env(EXTRACT_DATABASE) $database
+  set ::env(EXTRACT_SPEF) $spef
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $::env(PROJECT_ROOT)/flow/route_extract.tcl \
+    > $::env(LOG_DIR)/$name.extract.log 2>@1
+  if {![file exists $spef]} {
+    error "route_drt_repair.tcl: no parasitics written for $name"
+  }
   # ASAP7 has one rule set, so every corner reads one file
   if {[env_var_exists_and_non_empty CORNERS]} {
     foreach corner $::env(CORNERS) {
