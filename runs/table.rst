@@ -27,6 +27,7 @@ is counted only once a run is routed.
    F8   global rte   +31.2     0         +15.0     0         0         --      23,617    --
    F9a  global rte   +30.6     0         +9.3      0         0         --      23,617    --
    F9   global rte   +30.2     0         +10.1     0         0         --      23,617    --
+   F9   sign-off     -38.1     -666.6    +5.8      0         0         0       23,617    9,542
    ===  ===========  ========  ========  ========  ========  ========  ======  ========  =========
 
 P2 and P3 were rebuilt on RTL edits of ``sch_request`` and
@@ -60,4 +61,6 @@ F9a and F9 spread the bus pins over every second track, size the bus
 stage regions to their cells, stitch the scan chains by clock gate and
 reorder them by leaf after the tree, and repair hold to a 10 ps margin
 (record Fourth pass). F9 also spreads the bus inputs' delay cells. Their
-figures are the flow's at global route.
+first rows are the flow's figures at global route. F9's sign-off row is
+``signoff run`` on its routed database in the work area, not recorded;
+its DRC figure is the router's marker count, and the deck passed.
