@@ -260,6 +260,12 @@ configuration register at 345 ps, so 155 ps of skew works against it.
 Balancing the gated subtrees is therefore the first fix for setup, port
 skew and the clock-tree check together.
 
+The work area's stage stamps were carried over to the committed sources
+after the run: the netlist that the flow's synthesis gives for commit
+``bac39a7`` replaced the earlier one, from which it differs only in
+source-line attributes, and every later stamp was recomputed from its
+stage's committed inputs, so that ``make`` continues from F9's databases.
+
 8. Not run or not checked
 =========================
 
