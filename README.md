@@ -50,8 +50,10 @@ Open items, each in `signoff/pending`:
 * The base revision lets a VOQ starve under a repeating pattern of skipped
   slots (design review M1). The ECO revision fixes it: its patch, bench
   cases (all passing, with coverage and mutants), synthesis and physical
-  ECO stage are written, and it has been placed and globally routed on a
-  copy of the base, but not yet built on the routed base or signed off.
+  ECO stage are written. On F9's routed database the stage added its two
+  cells with no other cell moved, but its detailed route, in a session of
+  its own, was stopped at 70% of its first pass (388 markers, 19 minutes,
+  29 GB), so the ECO revision is not built or signed off.
 * The sign-off run of F9 was not recorded, so the command's `record` check
   compares it with F2's figures.
 
