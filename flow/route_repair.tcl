@@ -122,14 +122,18 @@ global_route -start_incremental
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
+
+# The delay cells count as buffers, and the first run of this stage (F10)
+# let design repair take HB1xp67 for 31 of its 37 long-wire buffers, up to
+# 154 ps each at SS; once routed, setup fell from -18.7 to -95.1 ps. They
+# are freed for hold repair alone. Hold repair may not spend setup slack
+# either: before repair every corner already met hold (+1.6 ps at FF).
+repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -verbose -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -skip_pin_swap
 if {[env_var_exists_and_non_empty HOLD_DELAY_CELLS]} {
   unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 }
-
-repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -verbose -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -skip_pin_swap
-repair_timing -verbose -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) \
-  -allow_setup_violations
+repair_timing -verbose -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN)
 
 # ----------------------------------------------------------------------------
 # Legalize only the new and resized cells
