@@ -115,32 +115,70 @@ stage inserted 2,457 hold cells (F9 2,997), and the placed design holds
 threads ended with 0 markers after five iterations (28,713, 5,031, and 145
 after the third), in 2 hours 14 minutes with a 29.4 GB peak.
 
-The next table gives the flow's figures by stage. Setup is at SS and hold at
-FF, both with propagated clocks; the routed figures use parasitics
-extracted from the routed wires.
-
-.. table:: F10 by stage
-
-   ===========================  =========  =========  ===========
-   Stage                        Setup      Hold       Slew pins
-                                (ps)       (ps)       at SS
-   ===========================  =========  =========  ===========
-   Tree, after repair           +37.6      +8.7       --
-   Global route, after repair   +39.8      +10.0      --
-   Routed, before repair        -18.7      +1.6       21
-   ===========================  =========  =========  ===========
+3.1 The repair stage, first run
+-------------------------------
 
 The repair stage then added 245 cells (56 slew buffers and 189 hold
 buffers), resized 3 and swapped 5 to another threshold, with no other cell
 moved, and unrouted 243 nets. Its estimate after repair was +10.9 ps of
-setup and +10.0 ps of hold.
+setup and +10.0 ps of hold. Its detailed route, in a session of its own at
+12 threads, repeated the router's pin access (about 6 minutes). The router
+runs its first three passes in its incremental mode when the database
+holds routed nets, leaving those nets in place, but each pass still visits
+the whole block: the first two took about 30 minutes each and ended with
+1,991 and 578 markers.
 
-The repair stage's detailed route, in a session of its own at 12 threads,
-repeated the router's pin access (about 8 minutes) and its first pass over the
-whole block (about 26 minutes), which ended with 1,991 markers around the changed
-nets. Its second pass ended with 578, and its third was under way when this
-record was written, about 75 minutes into the stage, so F10 has no
-repaired routed database, GDS or sign-off here.
+Once routed and extracted, the stage read -95.1 ps of setup at SS and
+-4,675 ps in all, against -18.7 ps before repair. The worst path went from
+a grant register through two new long-wire buffers of design repair, both
+``HB1xp67`` delay cells, at 111 and 154 ps:
+
+.. code-block:: text
+
+   u_match.g_grant[17].grant_q[25]/QN     78.0 ps   490.6 ps
+   wire13840/Y (HB1xp67_ASAP7_75t_L)     110.8 ps   602.2 ps   slew 199.7 ps
+   wire13839/Y (HB1xp67_ASAP7_75t_R)     154.4 ps   761.2 ps   slew 222.6 ps
+   ...
+   u_request.g_row[25].snapshot_row[21]/D          1681.5 ps   slack -95.1 ps
+
+The stage freed the delay cells for hold repair before design repair, and
+since they count as buffers, design repair took ``HB1xp67`` for 31 of its
+37 long-wire buffers. Its estimate could not see the cost: the new nets had
+no parasitics during repair, so each buffer was timed with no wire. Hold
+repair was also allowed to break setup.
+
+3.2 The repair stage, second run
+--------------------------------
+
+The delay cells are now freed after design and setup repair, for hold
+repair alone, and hold repair keeps within the setup slack (commit
+``0729b70``). The second run added the same number of cells (56 slew
+buffers, 189 hold buffers), resized 2, swapped 4 to another threshold,
+moved no other cell and unrouted 237 nets. Its detailed route took 1 hour
+19 minutes at 12 threads with a 31.5 GB peak (markers 1,996, 604, 553, 11,
+3, 2, 2 and 0 after eight passes).
+
+.. table:: F10 by stage
+
+   ================================  =========  =========  ===========
+   Stage                             Setup      Hold       Slew pins
+                                     (ps)       (ps)       at SS
+   ================================  =========  =========  ===========
+   Tree, after repair                +37.6      +8.7       --
+   Global route, after repair        +39.8      +10.0      --
+   Routed, before repair             -18.7      +1.6       21
+   Repair stage, first run, routed   -95.1      +9.4       0
+   Repair stage, second run, routed  +5.7       +9.4       0
+   ================================  =========  =========  ===========
+
+Figures are the stage's own, at SS for setup and over the slow and fast
+corners for hold, with parasitics extracted from the routed wires in a
+session of its own.
+
+On the routed wires before repair, the project's clock-tree check read
+79.8 ps of register skew at SS (limit 100 ps) and 50.4 ps at FF (limit
+60 ps), and the register clock pins' worst slew at TT was 55.6 ps (limit
+60 ps). The clock tree is not changed by the repair stage.
 
 4. Not done
 ===========
