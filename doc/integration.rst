@@ -27,10 +27,9 @@ moves at most 300 instances. Sections 2 to 7 therefore hold for both
 revisions. At the ports the revisions differ only in what a slot skip does
 (section 8).
 
-Neither revision is signed off. Figures marked F9 come from run F9, the
-latest routed database of the base revision, whose sign-off run failed on
-setup, port-register skew and slew (record Fourth pass). The ECO revision has
-no routed database yet.
+The base revision is signed off on run F10 (SIGNOFF PASS, record Fifth
+pass), and figures marked F10 come from that run's final database. The ECO
+revision has no routed database yet and is not signed off.
 
 2. Pins and edges
 =================
@@ -38,6 +37,7 @@ no routed database yet.
 Every signal pin lies on the die edge, on a track of its layer, and is
 0.192 um long. The next table gives the pins by edge. Positions are counted
 from the die's south-west corner and were read from run F9's final database.
+Run F10 keeps F9's floorplan and pins.
 
 ======  =======  ===================================================  =====  ================
 Edge    Layer    Ports                                                Pins   Span (um)
@@ -118,7 +118,7 @@ of the supply per rail, and it is the block's share of the chip's drop. The
 chip's own drop to the M9 pins adds to it. The drop analysed at placement
 took every M9 pin as a source (record Placement at full size, section 6),
 so the chip should feed every stripe of both nets. The power and drop
-figures of run F9 are given in section 9.
+figures of run F10 are given in section 9.
 
 5. Clocks, resets and scan
 ==========================
@@ -149,11 +149,11 @@ sections 3.1 and 3.2.
 The port budgets of section 6 count from the mean clock arrival at the
 block's registers, so the chip must account for the block's insertion delay.
 The project's clock-tree check holds ``clk_core`` to a mean insertion delay
-of 450 ps and a skew of 100 ps at SS, and to 60 ps of skew at FF. Run F9
-measured a mean of 402.0 ps and a skew of 140.7 ps at SS. The flow now balances the gated
-subtrees after the tree is built, which gave a mean of 387 ps and 79 ps of
-skew at SS on F9's placement with placement parasitics (design plan,
-section 3.1.1). Neither figure is from a signed-off database.
+of 450 ps and a skew of 100 ps at SS, and to 60 ps of skew at FF. The flow
+balances the gated subtrees after the tree is built (design plan, section
+3.1.1). On run F10's signed-off final database the check measured a mean
+of 380.1 ps and a skew of 80.6 ps at SS, and a mean of 234.4 ps and a skew
+of 50.5 ps at FF.
 
 In shift mode both clocks run at 10 ns with ``scan_en`` high. The nine chains
 run from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 7 shift on
@@ -198,11 +198,11 @@ Every input goes to a register and every output but ``xb_cfg_valid`` is
 driven directly by one. ``xb_cfg_valid`` is the AND of two ``clk_core``
 registers and is timed against the configuration's 680 ps (interface
 specification, section 7.4). Sign-off holds every port register within
-62.5 ps of the mean register arrival at SS. In run F9, 12 of the 1,598 port
-registers missed that limit by up to 12.1 ps (74.6 ps, the departure
-registers of lane 2 latest), so the port budgets are not yet met on a routed
-database. The slack of the port paths has not been measured on a signed-off
-database.
+62.5 ps of the mean register arrival at every corner. In run F10 every
+port register lies within 50.6 ps of the mean at SS (``u_match.output_free[0]``
+earliest), and the port paths meet their budgets at every corner in both
+modes: the worst output is ``xb_cfg_valid`` with 205.1 ps of setup slack at
+SS.
 
 7. Neighbours
 =============
@@ -262,10 +262,10 @@ configuration loads become ``slot_end & ~skip``, and the dequeue list still
 loads at every ``slot_end``.
 
 The ECO revision passes the testbench, coverage and mutants on its patched
-sources. Its physical ECO added two cells on run F9's routed database with
-no other cell moved, but the detailed route of the changed nets was stopped
-before it finished. The ECO revision's timing and sign-off are therefore not
-yet measured.
+sources. Its physical ECO added two cells on the routed databases of runs F9
+and F10 with no other cell moved, but on each the detailed route of the
+changed nets was stopped before it finished. The ECO revision's timing and
+sign-off are therefore not yet measured.
 
 9. Estimates
 ============
@@ -281,9 +281,9 @@ Figure                           Value                                       Sou
 Power per register file          4.3 mW from its Liberty and 2.0 mW          Design plan, section 7
                                  specified, about 6.4 mW
 Power of the west half           77 mW                                       Design plan, section 7
-Power of the block               95.9 mW                                     Sign-off, run F9
-Static IR drop                   0.87% (``VDD``), 0.92% (``VSS``)            Sign-off, run F9
-Setup at SS, hold at FF          -38.1 ps, +5.8 ps                           Sign-off, run F9
+Power of the block               96.0 mW                                     Sign-off, run F10
+Static IR drop                   0.87% (``VDD``), 0.95% (``VSS``)            Sign-off, run F10
+Setup at SS, hold at FF          +5.7 ps, +9.4 ps                            Sign-off, run F10
 ===============================  ==========================================  =====================
 
 The planned Liberty models of section 10 will be estimates in the same way.
@@ -294,24 +294,31 @@ register files, is closed.
 10. Hand-off views
 ==================
 
-The hand-off views have not yet been built for either revision. ``make
-views`` will write them to ``build/views`` from the base revision's final
-database. The planned views are listed in the next table.
+``make views`` wrote the base revision's views to ``build/views`` from run
+F10's signed-off final database at commit ``b07e7e1``. Each Liberty model
+was written in an OpenROAD session of its own with one corner loaded, from
+the functional constraints without their driving cells. The ECO revision's
+views (``make views-eco``, to ``build/views/eco``, named
+``arrowroot_sch_eco``) have not been built, because its final database does
+not exist yet.
 
 ===============  ============================================  ==============================================
 View             File                                          Note
 ===============  ============================================  ==============================================
 GDS              ``arrowroot_sch.gds``                         Register files as empty cells
 LEF abstract     ``arrowroot_sch.lef``                         Occupied layers covered by obstructions
-Liberty          ``arrowroot_sch_slow.lib``,                   SS, TT and FF planned. The target writes SS
-                 ``arrowroot_sch_fast.lib``                    and FF so far, and TT is still to be added
+Liberty          ``arrowroot_sch_slow.lib``,                   SS, TT and FF, one session each
+                 ``arrowroot_sch_typical.lib``,
+                 ``arrowroot_sch_fast.lib``
 Netlist          ``arrowroot_sch.v``                           Final netlist with scan chains
 SPEF             ``arrowroot_sch_slow.spef``,                  One per corner. ASAP7 has one extraction rule
-                 ``arrowroot_sch_fast.spef``                   set, so both hold the same extraction
+                 ``arrowroot_sch_typical.spef``,               set, so all three hold the same extraction
+                 ``arrowroot_sch_fast.spef``
 SDC              ``arrowroot_sch_func.sdc``,                   One per mode, written on the built tree
                  ``arrowroot_sch_shift.sdc``
 ===============  ============================================  ==============================================
 
-The Liberty models carry the clock insertion delay of the built tree. The
-ECO revision's views are planned in the same form from its own final
-database, and no make target writes them yet.
+The Liberty models carry the clock insertion delay of the built tree. As a
+check of the one-corner sessions, the clock-to-output arc of
+``xb_cfg_valid`` starts at 653 ps in the slow model, 480 ps in the typical
+one and 378 ps in the fast one (first entry of each table).

@@ -112,7 +112,10 @@ section 3). Runs P2 and P3 were rebuilt on edits of ``sch_request`` and
 to P4's +171.9 ps is not assigned to any restructuring. After routing, run
 F9 missed setup by 38.1 ps on a path from a grant register to the
 configuration register, against which 155 ps of clock skew works (record
-Fourth pass, section 7).
+Fourth pass, section 7). Run F10, with the gated subtrees balanced and a
+repair on the routed database, met setup at sign-off with +5.7 ps, again on
+a path from a grant register to the request snapshot (record Fifth pass,
+section 4).
 
 A one-hot final matching between ``sch_match`` and ``sch_request`` raised
 the snapshot path to +257 ps in the joint trial, but it is not in the frozen

@@ -180,14 +180,54 @@ On the routed wires before repair, the project's clock-tree check read
 60 ps), and the register clock pins' worst slew at TT was 55.6 ps (limit
 60 ps). The clock tree is not changed by the repair stage.
 
-4. Not done
+4. Sign-off of F10
+==================
+
+The finish stage and the GDS followed the second run of the repair stage.
+The sign-off commands of ``make signoff`` for the base revision then ran on
+the final database in the work area at commit ``b07e7e1``: the project's own
+checks (``make signoff-checks``), all passing, and ``signoff run
+signoff/arrowroot_sch.toml --record -j 14``, whose verdict was SIGNOFF PASS
+with 28 checks passed (``runs/signoff_f10.txt``, ``runs/worst_paths_f10.txt``).
+
+.. table:: F9 and F10 at sign-off
+
+   ==================================  ==================  ====================
+   Figure                              F9                  F10
+   ==================================  ==================  ====================
+   Setup at SS, func                   -38.1 ps, 58 paths  +5.7 ps
+   Hold, worst corner                  +5.8 ps             +9.4 ps (FF)
+   Slew pins over at SS                9                   0
+   Port-register skew at SS            74.6 ps             50.6 ps
+   Clock-pin slew at TT                55.9 ps             55.6 ps
+   Register skew at SS, FF             140.7 ps, 84.3 ps   80.6 ps, 50.5 ps
+   Mean insertion at SS                402.0 ps            380.1 ps
+   Cell area                           9,542 um2           9,529 um2
+   Wire length                         762,010 um          761,313 um
+   Power (workload, TT)                95.9 mW             96.0 mW
+   ==================================  ==================  ====================
+
+The register skew and insertion figures are the project's clock-tree check;
+the others are sign-off's. The worst setup path still runs from a grant
+register to a request snapshot register, and its last cell is an
+``HB4xp67`` hold cell of 111 ps that hold repair put on the snapshot
+register's D input.
+
+5. Not done
 ===========
 
-* The repair stage has not finished a detailed route on this block, on F9
-  or on F10, so its effect on setup and slew at sign-off is unmeasured.
-* F10's clock skew and insertion figures are from placement parasitics
-  after global route. The project's clock-tree check and sign-off's port
-  skew have not read F10's final database.
-* The balance step was measured at SS only, where the skew limit binds;
-  FF was checked afterwards on the same trees (46 ps against a 60 ps
-  limit).
+* This is not one ``make signoff`` from an empty work area. The stages were
+  built in the work area from committed files and reused where their inputs'
+  content was unchanged, and ``make signoff`` would also build and sign off
+  the ECO revision, which is not done.
+* The ECO stage ran on F10's final database and placed its two cells with
+  no other cell moved. Its detailed route was stopped at 90% of its first
+  pass (292 markers after 25 minutes) to give the cores to the base
+  sign-off, so the ECO revision has no routed database.
+* Setup closes with 5.7 ps to spare. Moving the snapshot registers' hold
+  delay from the shared D input onto the short paths alone would give the
+  worst paths back most of the hold cell's 111 ps; it is not done.
+* The project's clock-tree check reports the worst slew over every pin of
+  the tree: 140.0 ps at TT on the clock input of the first bus stage's
+  data clock gate. Sign-off's 60 ps limit at TT applies to the register
+  clock pins (55.6 ps), so it passes; the gate's input slew was not changed.

@@ -30,6 +30,9 @@ is counted only once a run is routed.
    F9   sign-off     -38.1     -666.6    +5.8      0         0         0       23,617    9,542
    F10  global rte   +39.8     0         +10.0     0         0         --      23,617    --
    F10  detail rte   -18.7     --        +1.6      --        0         0       23,617    --
+   F10  repair 1     -95.1     -4,674.7  +9.4      0         0         0       23,617    --
+   F10  repair 2     +5.7      0         +9.4      0         0         0       23,617    --
+   F10  sign-off     +5.7      0         +9.4      0         0         0       23,617    9,529
    ===  ===========  ========  ========  ========  ========  ========  ======  ========  =========
 
 P2 and P3 were rebuilt on RTL edits of ``sch_request`` and
@@ -71,4 +74,11 @@ F10 balances the clock gates' subtrees after the tree and adds the repair
 stage on the routed database (record Fifth pass). Its detail-route row is
 the repair stage's own reading of the routed database before repair, with
 parasitics extracted in a session of their own; its DRC figure is the
-router's marker count.
+router's marker count. The rows repair 1 and repair 2 are the repair
+stage's own readings after its detailed route, in its first run (delay
+cells taken as long-wire buffers) and its second (commit ``0729b70``).
+F10's sign-off row is the sign-off commands of ``make signoff`` for the
+base revision (the own checks, then ``signoff run`` with ``--record``) on
+its final database in the work area at commit ``b07e7e1``: SIGNOFF PASS,
+recorded in ``runs/signoff.csv``. Its hold figure is at FF, and its DRC
+figure is the deck's, which passed.
