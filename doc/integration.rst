@@ -27,9 +27,10 @@ moves at most 300 instances. Sections 2 to 7 therefore hold for both
 revisions. At the ports the revisions differ only in what a slot skip does
 (section 8).
 
-The base revision is signed off on run F10 (SIGNOFF PASS, record Fifth
-pass), and figures marked F10 come from that run's final database. The ECO
-revision has no routed database yet and is not signed off.
+Both revisions are signed off in release 1.0: the base revision on run F10
+(record Fifth pass) and the ECO revision on run E1 (record ECO revision),
+each with SIGNOFF PASS from one ``make signoff`` at commit ``d55f8da``.
+Figures marked F10 or E1 come from those runs' final databases.
 
 2. Pins and edges
 =================
@@ -262,10 +263,12 @@ configuration loads become ``slot_end & ~skip``, and the dequeue list still
 loads at every ``slot_end``.
 
 The ECO revision passes the testbench, coverage and mutants on its patched
-sources. Its physical ECO added two cells on the routed databases of runs F9
-and F10 with no other cell moved, but on each the detailed route of the
-changed nets was stopped before it finished. The ECO revision's timing and
-sign-off are therefore not yet measured.
+sources. On the routed database of run F10 its physical ECO (run E1) added
+one ``AO21x1`` and one inverter that drive both clock-gate enables, and
+moved, resized and removed no cell. No flip-flop was added, so the clock
+tree and the scan chains are those of the base. The pointer enable's setup
+slack at SS went from 52.4 to 102.3 ps and the configuration enable's from
+379.3 to 156.4 ps, and the block's worst setup slack stayed at +5.8 ps.
 
 9. Estimates
 ============
@@ -284,6 +287,7 @@ Power of the west half           77 mW                                       Des
 Power of the block               96.0 mW                                     Sign-off, run F10
 Static IR drop                   0.87% (``VDD``), 0.95% (``VSS``)            Sign-off, run F10
 Setup at SS, hold at FF          +5.7 ps, +9.4 ps                            Sign-off, run F10
+Setup at SS, hold at FF (ECO)    +5.8 ps, +9.7 ps                            Sign-off, run E1
 ===============================  ==========================================  =====================
 
 The planned Liberty models of section 10 will be estimates in the same way.
@@ -295,12 +299,16 @@ register files, is closed.
 ==================
 
 ``make views`` wrote the base revision's views to ``build/views`` from run
-F10's signed-off final database at commit ``b07e7e1``. Each Liberty model
-was written in an OpenROAD session of its own with one corner loaded, from
-the functional constraints without their driving cells. The ECO revision's
-views (``make views-eco``, to ``build/views/eco``, named
-``arrowroot_sch_eco``) have not been built, because its final database does
-not exist yet.
+F10's signed-off final database at commit ``b07e7e1``, and ``make
+views-eco`` wrote the ECO revision's views, named ``arrowroot_sch_eco``, to
+``build/views/eco`` from run E1's final database of ``make signoff`` at
+``d55f8da``. That run was made with the target ``eco`` held (``make -o eco
+views-eco``), because the ECO's sign-off was reading its patched sources at
+the time and ``eco`` would have written them again. Each Liberty model was
+written in an OpenROAD session of its own with one corner loaded, from the
+functional constraints without their driving cells. The next table lists
+the base revision's files, and the ECO revision's carry its name in the
+same places.
 
 ===============  ============================================  ==============================================
 View             File                                          Note
@@ -321,4 +329,5 @@ SDC              ``arrowroot_sch_func.sdc``,                   One per mode, wri
 The Liberty models carry the clock insertion delay of the built tree. As a
 check of the one-corner sessions, the clock-to-output arc of
 ``xb_cfg_valid`` starts at 653 ps in the slow model, 480 ps in the typical
-one and 378 ps in the fast one (first entry of each table).
+one and 378 ps in the fast one (first entry of each table), in both
+revisions.

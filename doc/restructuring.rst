@@ -120,5 +120,8 @@ section 4).
 A one-hot final matching between ``sch_match`` and ``sch_request`` raised
 the snapshot path to +257 ps in the joint trial, but it is not in the frozen
 RTL. The ECO revision changes only the enables of the pointer and
-configuration clock gates, for function and not for timing, and the slack of
-its new enable paths has not been measured.
+configuration clock gates, for function and not for timing. On the routed
+block (run E1, record ECO revision) the pointer enable's setup slack at SS
+went from 52.4 to 102.3 ps and the configuration enable's from 379.3 to
+156.4 ps, and the worst path of the block, again grant to snapshot, went
+from +5.7 to +5.8 ps.

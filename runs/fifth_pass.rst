@@ -231,3 +231,8 @@ register's D input.
   the tree: 140.0 ps at TT on the clock input of the first bus stage's
   data clock gate. Sign-off's 60 ps limit at TT applies to the register
   clock pins (55.6 ps), so it passes; the gate's input slew was not changed.
+
+The first two items were taken up in release 1.0: one ``make signoff`` at
+commit ``d55f8da`` signed off F10 again and routed and signed off the ECO
+revision (record ECO revision). Its work area still reused the stages by
+content, so the first item holds for an empty work area.

@@ -33,6 +33,9 @@ is counted only once a run is routed.
    F10  repair 1     -95.1     -4,674.7  +9.4      0         0         0       23,617    --
    F10  repair 2     +5.7      0         +9.4      0         0         0       23,617    --
    F10  sign-off     +5.7      0         +9.4      0         0         0       23,617    9,529
+   F10  release 1.0  +5.7      0         +9.4      0         0         0       23,617    9,529
+   E1   ECO route    +5.8      0         +9.7      0         0         0       23,617    --
+   E1   release 1.0  +5.8      0         +9.7      0         0         0       23,617    9,530
    ===  ===========  ========  ========  ========  ========  ========  ======  ========  =========
 
 P2 and P3 were rebuilt on RTL edits of ``sch_request`` and
@@ -82,3 +85,13 @@ base revision (the own checks, then ``signoff run`` with ``--record``) on
 its final database in the work area at commit ``b07e7e1``: SIGNOFF PASS,
 recorded in ``runs/signoff.csv``. Its hold figure is at FF, and its DRC
 figure is the deck's, which passed.
+
+The rows release 1.0 are one ``make signoff`` at commit ``d55f8da`` in the
+work area, on a checkout with no local change (record ECO revision). It
+reused every base stage from its content stamp and signed off F10's final
+database again with the same figures, then ran the ECO stage E1 on that
+database and signed it off. Both verdicts were SIGNOFF PASS, and commit
+``f61db90`` records both revisions' figures in ``runs/signoff.csv``. E1's
+ECO route row is the ECO stage's own reading after its detailed route, with
+parasitics extracted in a session of its own; its DRC figure is the
+router's marker count.

@@ -10,79 +10,83 @@ cell-buffer bus crosses the block in two pipeline stages.
 
 ![Final layout of run F10](runs/arrowroot_sch_layout.png)
 
-Run F10, final database (commit `b07e7e1`): the twelve register files (dark
-outlines) in three columns in the west, queue-table and link registers
-(blue), the request array (green), the matcher's registers (red) in the
-east, departure registers (purple), credit registers (brown), and the two
-bus stages (orange) in their regions in the south band. Other cells are
-grey and the routing M3 to M7 is drawn faint.
+Run F10, final database of the base revision (commit `b07e7e1`): the twelve
+register files (dark outlines) in three columns in the west, queue-table
+and link registers (blue), the request array (green), the matcher's
+registers (red) in the east, departure registers (purple), credit registers
+(brown), and the two bus stages (orange) in their regions in the south
+band. Other cells are grey and the routing M3 to M7 is drawn faint. The ECO
+revision's layout differs by two cells and the rerouted wires of 265 nets.
 
 ## Status
 
-**The base revision `arrowroot_sch` is signed off: SIGNOFF PASS** (run F10,
-commit `b07e7e1`, record Fifth pass, `runs/signoff_f10.txt`). The figures
-come from the two sign-off commands of `make signoff` for the base revision,
-`make signoff-checks` and `signoff run signoff/arrowroot_sch.toml --record`
-(here with `-j 14`), run in the work area on a checkout with no local
-change. Every flow stage in that work area was built from committed files
-and reused only where the content of its inputs was unchanged. They are not
-one `make signoff` from an empty work area: that command also builds and
-signs off the ECO revision, which is still open, and it has not been run
-since run F2. `runs/signoff.csv` holds F10's figures. All 28 applicable
-checks passed, and the project's own checks passed on the same database.
+**Release 1.0: both revisions are signed off with SIGNOFF PASS.**
 
-Open:
+| Revision | Run | Verdict | Database |
+|---|---|---|---|
+| `arrowroot_sch` (base) | F10 | SIGNOFF PASS, 28 checks passed | routed flow of commit `b07e7e1` |
+| `arrowroot_sch_eco` (ECO) | E1 | SIGNOFF PASS, 29 checks passed | F10's final database with the ECO of commit `d55f8da` |
 
-* **ECO revision `arrowroot_sch_eco`: not signed off.** Its patch, bench
-  cases (passing, with coverage and mutants), synthesis and physical ECO
-  stage exist. On F10's final database the ECO stage added its two cells
-  with no other cell moved, but its detailed route was stopped in its first
-  pass (292 markers at 90% of that pass, after 25 minutes) to free the cores for the base
-  sign-off. It has no routed database, GDS, views or sign-off.
-* **Release 1.0 is not made.** `signoff run --release` has not been run,
-  because the ECO revision is open.
-* Hand-off views exist for the base revision only (`make views`, below).
+The figures below come from one `make signoff` at commit `d55f8da`, run in
+the work area on a checkout with no local change
+(`runs/signoff_release1.txt`). Every flow stage there had been built from
+committed files and was reused only where the content of its inputs matched
+its stamp; the ECO's detailed route, finish and GDS ran in this command.
+It is not a build from an empty work area, which would take an estimated 6
+to 7 hours with three detailed routes (from the stage times of runs F10 and
+E1) and has not been run since run F2. Commit `f61db90`
+records both revisions' figures in `runs/signoff.csv` and is release 1.0;
+it changes nothing else.
 
-Closed in F10: setup at SS (F9 -38.1 ps on 58 endpoints), slew (F9 9 pins),
-port-register skew (F9 74.6 ps on 12 registers) and the clock tree's skew
-(F9 140.7 ps at SS). The cause was the tree builder's delay buffers in front
-of the clock gates; the tree stage now balances the gated subtrees itself,
-and a repair stage on the routed database fixes the last setup and slew
-misses with the routed wires' delays.
+`signoff run --release` then ran on both configurations at `f61db90` in
+the same work area, with nothing open: SIGNOFF PASS for `arrowroot_sch` (29
+checks passed, the figures within the record's bounds of
+`runs/signoff.csv`) and for `arrowroot_sch_eco` (30 passed). A base release
+run started earlier beside the ECO's detailed route was stopped after 28
+minutes, because the two together held 44 of the machine's 47 GB.
+
+Nothing is pending. Weaknesses that remain:
+
+* Setup closes with 5.7 ps (base) and 5.8 ps (ECO) to spare at SS, on a
+  grant-to-snapshot path that ends in a 111 ps hold cell on the snapshot
+  register's shared D input.
+* Every figure that rests on the register files is an estimate, because
+  they have only a typical Liberty view.
+* The ECO stage rereads the whole block in detailed routing (about 75
+  minutes for two cells).
 
 ## Targets
 
-Figures are from run F10's sign-off unless the row names another source.
-Every figure that rests on the register files is an estimate, because they
-have only a typical Liberty view.
+Figures are from run F10's sign-off (base) and run E1's sign-off (ECO),
+both in `make signoff` at `d55f8da`, unless the row names another source.
 
-| Target | Limit | Measured (F10, `b07e7e1`) | Source |
-|---|---|---|---|
-| Sustained throughput | at least 3,276 Gb/s | 3,276.8 Gb/s | sign-off bench |
-| Arrival to configuration | at most 19 cycles | 18 cycles | sign-off bench |
-| Setup, routed, both modes, SS/TT/FF | no negative slack | +5.7 ps (func, SS) | sign-off |
-| Hold, routed, both modes, SS/TT/FF | no negative slack | +9.4 ps (FF) | sign-off |
-| Slew, capacitance | Liberty and SDC limits | 0 pins over (worst 271.7 ps of 320 ps at SS) | sign-off |
-| Clock-pin slew at TT | at most 60 ps | 55.6 ps | sign-off |
-| Port-register skew | at most 62.5 ps | 50.6 ps (SS) | sign-off |
-| Clock skew, insertion (`clk_core`, SS) | 100 ps, 450 ps | 80.6 ps, mean 380.1 ps | `make clock-tree` |
-| Clock skew (`clk_core`, FF) | 60 ps | 50.5 ps | `make clock-tree` |
-| Starting utilization, aspect | 48%, 1.5 | 48.0%, 1.500 | floorplan check |
-| Outline (frozen) | die 24,990 to 24,992 um2 | 129.816 x 192.510 um, 24,991 um2 | sign-off goals |
-| SLVT share | at most 32% (base 30%) | 8.04% | `make slvt-share` |
-| Static IR drop | at most 3% | 0.95% (VSS), 0.87% (VDD) | sign-off |
-| Power (workload, TT) | none set | 96.0 mW | sign-off |
-| Routing layers | M1 to M7 | M2 to M7 | sign-off routing |
-| DRC | no error beyond a stock block's | passes | sign-off |
-| Routing, LVS | clean | clean | sign-off |
-| Line and branch coverage | at least 90% | 99.5%, 98.7% | sign-off |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off |
-| Synthesized instances | sign-off ceiling 100,000 (plan: about 64,000) | 63,932 | sign-off |
-| Routed instances | plan: about 72,000 | 70,065 placed cells | sign-off |
-| Scan | nine chains | 9 chains, 10,548 flip-flops shift | `make scan-shift` |
-
-The ECO revision's targets (at most 300 instances added, resized or moved;
-SLVT at most 32%) are not yet measured.
+| Target | Limit | Base (F10) | ECO (E1) | Source |
+|---|---|---|---|---|
+| Sustained throughput | at least 3,276 Gb/s | 3,276.8 Gb/s | 3,276.8 Gb/s | sign-off bench |
+| Arrival to configuration | at most 19 cycles | 18 cycles | 18 cycles | sign-off bench |
+| Setup, routed, both modes, SS/TT/FF | no negative slack | +5.7 ps (func, SS) | +5.8 ps (func, SS) | sign-off |
+| Hold, routed, both modes, SS/TT/FF | no negative slack | +9.4 ps (FF) | +9.7 ps (FF) | sign-off |
+| Slew, capacitance | Liberty and SDC limits | 0 pins over (worst 271.7 of 320 ps at SS) | 0 pins over (271.7 ps) | sign-off |
+| Clock-pin slew at TT | at most 60 ps | 55.6 ps | 55.6 ps | sign-off |
+| Port-register skew | at most 62.5 ps | 50.6 ps (SS) | 50.6 ps (SS) | sign-off |
+| Clock skew, insertion (`clk_core`, SS) | 100 ps, 450 ps | 80.6 ps, mean 380.1 ps | 80.1 ps, mean 380.1 ps | `make clock-tree` |
+| Clock skew (`clk_core`, FF) | 60 ps | 50.5 ps | 50.7 ps | `make clock-tree` |
+| Starting utilization, aspect | 48%, 1.5 | 48.0%, 1.500 | same outline | floorplan check |
+| Outline (frozen) | die 24,990 to 24,992 um2 | 129.816 x 192.510 um, 24,991 um2 | 24,991 um2 | sign-off goals |
+| ECO instances added, resized or moved | at most 300 | -- | 2 added, 0 resized, 0 moved | sign-off goal `eco_instances` |
+| Ports, pins, outline, macros, clock tree, placement | frozen on the base | -- | 0 changes | sign-off `frozen` |
+| SLVT share | at most 30% (base), 32% (ECO) | 8.04% | 8.04% | `make slvt-share` |
+| Static IR drop | at most 3% | 0.95% (VSS), 0.87% (VDD) | 0.95% (VSS), 0.87% (VDD) | sign-off |
+| Power (workload, TT) | none set | 96.0 mW | 96.0 mW | sign-off |
+| Routing layers | M1 to M7 | M2 to M7 | M2 to M7 | sign-off routing |
+| DRC | no error beyond a stock block's | passes | passes | sign-off |
+| Routing, LVS | clean | clean | clean | sign-off |
+| Equivalence | final netlist to synthesized RTL | proved | proved (patched RTL) | sign-off |
+| Line and branch coverage | at least 90% | 99.5%, 98.7% | 99.5%, 98.7% (patched RTL) | sign-off |
+| Mutants caught | at least 85% of all, 70% of control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (patched RTL) | sign-off |
+| Synthesized instances | limits file 100,000, sign-off ceiling 150,000 (plan: about 64,000) | 63,932 (59,435 without buffers and ties) | 63,643 (59,342) | sign-off |
+| Routed instances | plan: about 72,000 | 70,065 placed cells | 70,067 placed cells | `make slvt-share` |
+| Scan | nine chains | 9 chains, 10,548 flip-flops shift | same | `make scan-shift` |
 
 ## RTL freeze
 
@@ -103,7 +107,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | `doc/models.rst` | Murphi models of the credit messages and the queue pipeline |
 | `doc/verification.rst` | Reference model, test plan, coverage and mutants |
 | `doc/checks.rst` | The project's own checks |
-| `runs/` | Run table, run records (First full pass, Second to Fifth pass), sign-off figures of F9 and F10, worst paths of F9 and F10, layout picture |
+| `runs/` | Run table, run records (First full pass, Second to Fifth pass, ECO revision), sign-off output of F9, F10 and release 1.0, worst paths of F9, F10 and E1, layout picture |
 
 ## Tools
 
@@ -124,7 +128,7 @@ also needs Debian's `rumur`.
 | `make eco-rtl`, `eco-bench`, `eco`, `signoff-eco` | The ECO revision: patched sources, their function checks, the physical ECO on the routed base and its sign-off |
 | `make density-map` | Cell area per 10 um bin of a database |
 | `make layout-picture` | The layout picture from the final database |
-| `make views`, `views-eco` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner and SDC per mode in `build/views` (and `build/views/eco`). `make views` was run on F10's signed-off final database at `b07e7e1`; `views-eco` has not run |
+| `make views`, `views-eco` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner and SDC per mode in `build/views` and `build/views/eco` (section Hand-off views) |
 | `make checks` | Four-state reset simulation, scan shift, SLVT share, bus stages and clock tree |
 | `make check-floorplan` | Outline, keep-outs, pin edges, macro rows, chains and layers |
 | `make model` | Both Murphi models (outside CI) |
@@ -133,5 +137,21 @@ Each flow stage restarts from the saved database of the stage before and is
 rebuilt only when the content of its inputs changes. Detailed routing takes
 most of a full build (about 2 hours at its own 12 threads, 30 GB). The
 repair stage's and the ECO's detailed routes each read the whole block again
-(about 1 hour 20 minutes for F10's repair stage, 31.5 GB), so no two detailed
-routes should run at once on a 48 GB machine.
+(1 hour 19 minutes and 31.5 GB for F10's repair stage, 1 hour 5 minutes and
+31.2 GB for the ECO), so no two detailed routes should run at once on a
+48 GB machine.
+
+## Hand-off views
+
+The views are built, not committed. Each Liberty model is written in an
+OpenROAD session with one corner loaded, from the functional constraints
+without their driving cells (Arrowroot-SCH Integration Notes, section 10).
+
+| Revision | Command | Database | Folder |
+|---|---|---|---|
+| `arrowroot_sch` | `make views` | F10's final database (`b07e7e1`), the one that `make signoff` at `d55f8da` signed off | `build/views` |
+| `arrowroot_sch_eco` | `make views-eco` | E1's final database from `make signoff` at `d55f8da` | `build/views/eco` |
+
+Both were run in the work area after that `make signoff`. In both, the
+clock-to-output arc of `xb_cfg_valid` starts at 653 ps in the slow model,
+480 ps in the typical one and 378 ps in the fast one.
