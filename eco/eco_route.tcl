@@ -427,21 +427,10 @@ filler_placement $fillers
 check_placement
 global_connect
 
-# At least six access points per standard-cell pin, against the router's
-# three. A rebuild from an empty work area on a replaced machine (run F11)
-# stopped the repair stage's incremental route in its third pass with
-# DRT-1231 on the SE pin of a bus-stage scan flop: the router takes a pin
-# into a routing window when the net's wires touch it there, and stops
-# when none of the pin's access points lies inside that window. SE on
-# SDFHx1 is an M2 strip 1 um long, so three access points can sit at one
-# end of it; more of them spread along the strip. Runs F10 and E1 used
-# the default of three.
-set route_min_access_points 6
 set route_args [concat \
   [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt \
         -output_maze $::env(RESULTS_DIR)/maze_eco.log] \
-  $::env(DETAILED_ROUTE_ARGS) \
-  [list -min_access_points $route_min_access_points]]
+  $::env(DETAILED_ROUTE_ARGS)]
 detailed_route {*}$route_args
 
 set antenna_rounds 0
