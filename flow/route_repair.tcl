@@ -230,6 +230,73 @@ global_connect
 # Detailed route of what changed
 # ----------------------------------------------------------------------------
 
+# ----------------------------------------------------------------------------
+# Wires that end on a pin at a routing-window edge
+# ----------------------------------------------------------------------------
+
+# The router cuts wires at the edges of its routing windows, which lie on
+# the global-routing cell lines. In a later pass it takes a pin into a
+# window when one of the net's wire points inside the window lies on the
+# pin, and stops with DRT-1231 when none of the pin's access points is
+# inside. A rebuild on a replaced machine (run F11) stopped so twice in the
+# third pass of this stage's route: net net10959 reached the SE strip of a
+# bus-stage scan flop with an M2 wire cut at x = 41.040 um, a cell line,
+# 9 nm before the pin's access point. Every unchanged net with a wire point
+# on a cell line and inside a pin shape of its own net, on the same layer,
+# is routed again from its guides in the first pass.
+proc repair_window_nets {block} {
+  set grid [$block getGCellGrid]
+  set lines_x {}
+  foreach x [$grid getGridX] { dict set lines_x $x 1 }
+  set lines_y {}
+  foreach y [$grid getGridY] { dict set lines_y $y 1 }
+  set decoder [odb::dbWireDecoder]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set points {}
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        lassign [$decoder getPoint] x y
+        if {[dict exists $lines_x $x] || [dict exists $lines_y $y]} {
+          lappend points [list [[$decoder getLayer] getName] $x $y]
+        }
+      }
+    }
+    if {$points eq {}} continue
+    set found 0
+    foreach iterm [$net getITerms] {
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer rect
+        set layer_name [$layer getName]
+        foreach point $points {
+          lassign $point point_layer x y
+          if {$point_layer eq $layer_name
+              && $x >= [$rect xMin] && $x <= [$rect xMax]
+              && $y >= [$rect yMin] && $y <= [$rect yMax]} {
+            set found 1
+            break
+          }
+        }
+        if {$found} break
+      }
+      if {$found} break
+    }
+    if {$found} { lappend nets $net }
+  }
+  return $nets
+}
+
+set window_nets [repair_window_nets $block]
+foreach net $window_nets {
+  repair_note "wire ends on a pin at a cell line: [$net getName]"
+  odb::dbWire_destroy [$net getWire]
+}
+repair_note [format "%-40s %6d" "nets routed again for a pin at a cell line" [llength $window_nets]]
+
 set route_args [concat \
   [list -output_drc $::env(REPORTS_DIR)/5_route_drc_repair.rpt \
         -output_maze $::env(RESULTS_DIR)/maze_repair.log] \
