@@ -36,6 +36,12 @@ is counted only once a run is routed.
    F10  release 1.0  +5.7      0         +9.4      0         0         0       23,617    9,529
    E1   ECO route    +5.8      0         +9.7      0         0         0       23,617    --
    E1   release 1.0  +5.8      0         +9.7      0         0         0       23,617    9,530
+   F11  global rte   +39.8     0         +10.0     0         0         --      23,617    --
+   F11  detail rte   -15.5     --        +2.7      --        0         0       23,617    --
+   F11  repair 1     stopped   --        --        --        0         581     23,617    --
+   F11  repair 2     stopped   --        --        --        0         591     23,617    --
+   F11  repair 3     +7.0      0         +9.6      0         0         0       23,617    --
+   F11  sign-off     +7.0      0         +9.6      0         0         0       23,617    9,527
    ===  ===========  ========  ========  ========  ========  ========  ======  ========  =========
 
 P2 and P3 were rebuilt on RTL edits of ``sch_request`` and
@@ -95,3 +101,16 @@ database and signed it off. Both verdicts were SIGNOFF PASS, and commit
 ECO route row is the ECO stage's own reading after its detailed route, with
 parasitics extracted in a session of its own; its DRC figure is the
 router's marker count.
+
+F11 is one ``make signoff`` from an empty work area on a replaced machine
+(record Sixth pass). Its stages up to global route gave F10's figures, and
+its global-route row repeats F10's; its detailed route differed from
+F10's. Its detail-route and repair rows are the repair stage's own readings
+with parasitics extracted in a session of their own. The rows repair 1
+and repair 2 are the record's runs F11a and F11b, whose routes stopped
+with DRT-1231; their DRC figures are the router's marker counts after the
+pass before. Repair 3 is the stage with the cell-line step of commit
+``30f528e``, and its DRC figure is the router's count after its last pass.
+F11's sign-off row is ``signoff run`` with ``--record`` in ``make signoff``
+at commit ``30f528e``: SIGNOFF PASS, recorded in ``runs/signoff.csv``. The
+ECO revision was not built on F11.

@@ -20,23 +20,25 @@ revision's layout differs by two cells and the rerouted wires of 265 nets.
 
 ## Status
 
-**Release 1.0: both revisions are signed off with SIGNOFF PASS.**
+**Release 1.0: both revisions are signed off with SIGNOFF PASS.** At the
+current commit the base revision also rebuilds from an empty work area and
+signs off (run F11); the ECO revision has not yet been built on F11.
 
 | Revision | Run | Verdict | Database |
 |---|---|---|---|
-| `arrowroot_sch` (base) | F10 | SIGNOFF PASS, 28 checks passed | routed flow of commit `b07e7e1` |
-| `arrowroot_sch_eco` (ECO) | E1 | SIGNOFF PASS, 29 checks passed | F10's final database with the ECO of commit `d55f8da` |
+| `arrowroot_sch` (base) | F10 | SIGNOFF PASS, 28 checks passed (release 1.0) | routed flow of commit `b07e7e1` |
+| `arrowroot_sch_eco` (ECO) | E1 | SIGNOFF PASS, 29 checks passed (release 1.0) | F10's final database with the ECO of commit `d55f8da` |
+| `arrowroot_sch` (base) | F11 | SIGNOFF PASS, 28 checks passed | `make signoff` from an empty work area, commit `30f528e` |
+| `arrowroot_sch_eco` (ECO) | -- | not built on F11 | -- |
 
 The figures below come from one `make signoff` at commit `d55f8da`, run in
 the work area on a checkout with no local change
 (`runs/signoff_release1.txt`). Every flow stage there had been built from
 committed files and was reused only where the content of its inputs matched
 its stamp; the ECO's detailed route, finish and GDS ran in this command.
-It is not a build from an empty work area, which would take an estimated 6
-to 7 hours with three detailed routes (from the stage times of runs F10 and
-E1) and has not been run since run F2. Commit `f61db90`
-records both revisions' figures in `runs/signoff.csv` and is release 1.0;
-it changes nothing else.
+It was not a build from an empty work area. Commit `f61db90` records both
+revisions' figures in `runs/signoff.csv` and is release 1.0; it changes
+nothing else.
 
 `signoff run --release` then ran on both configurations at `f61db90` in
 the same work area, with nothing open: SIGNOFF PASS for `arrowroot_sch` (29
@@ -45,9 +47,28 @@ checks passed, the figures within the record's bounds of
 run started earlier beside the ECO's detailed route was stopped after 28
 minutes, because the two together held 44 of the machine's 47 GB.
 
-Nothing is pending. Weaknesses that remain:
+Run F11 (record Sixth pass) is `make signoff` from an empty work area on
+a replaced machine, started at commit `07d069c`. Its stages up to global
+route gave F10's figures exactly, but its detailed route differed from
+F10's, and the repair stage's route then stopped twice with the router's
+error DRT-1231 on one scan flop's `SE` pin. The cause was a wire of that
+pin's net cut on a global-routing cell line on the pin, just short of its
+access point; since commit `30f528e` the repair stage routes every such
+net again (67 nets). F11 then routed clean and its sign-off passed: setup
++7.0 ps at SS, hold +9.6 ps at FF (`runs/signoff_f11.txt`,
+`runs/worst_paths_f11.txt`). The base rows of `runs/signoff.csv` are F11's;
+its ECO rows are still E1's. The ECO revision was not built on F11, and
+the hand-off views were not rebuilt from it.
 
-* Setup closes with 5.7 ps (base) and 5.8 ps (ECO) to spare at SS, on a
+Nothing is in `signoff/pending`. Open and weak points:
+
+* The ECO revision at the current commit: `make signoff` would build it on
+  F11's database, which has not been run. The ECO stage's route has no
+  cell-line step and could stop with DRT-1231 in the same way.
+* The detailed route does not give the same result on the two machines
+  used, with the same inputs, tool version and thread count; the cause was
+  not found.
+* Setup closes with 5.7 ps (F10), 7.0 ps (F11) and 5.8 ps (E1) to spare at SS, on a
   grant-to-snapshot path that ends in a 111 ps hold cell on the snapshot
   register's shared D input.
 * Every figure that rests on the register files is an estimate, because
@@ -58,35 +79,37 @@ Nothing is pending. Weaknesses that remain:
 ## Targets
 
 Figures are from run F10's sign-off (base) and run E1's sign-off (ECO),
-both in `make signoff` at `d55f8da`, unless the row names another source.
+both in `make signoff` at `d55f8da` (release 1.0), and from run F11's
+sign-off (base) in `make signoff` at `30f528e`, unless the row names
+another source.
 
-| Target | Limit | Base (F10) | ECO (E1) | Source |
-|---|---|---|---|---|
-| Sustained throughput | at least 3,276 Gb/s | 3,276.8 Gb/s | 3,276.8 Gb/s | sign-off bench |
-| Arrival to configuration | at most 19 cycles | 18 cycles | 18 cycles | sign-off bench |
-| Setup, routed, both modes, SS/TT/FF | no negative slack | +5.7 ps (func, SS) | +5.8 ps (func, SS) | sign-off |
-| Hold, routed, both modes, SS/TT/FF | no negative slack | +9.4 ps (FF) | +9.7 ps (FF) | sign-off |
-| Slew, capacitance | Liberty and SDC limits | 0 pins over (worst 271.7 of 320 ps at SS) | 0 pins over (271.7 ps) | sign-off |
-| Clock-pin slew at TT | at most 60 ps | 55.6 ps | 55.6 ps | sign-off |
-| Port-register skew | at most 62.5 ps | 50.6 ps (SS) | 50.6 ps (SS) | sign-off |
-| Clock skew, insertion (`clk_core`, SS) | 100 ps, 450 ps | 80.6 ps, mean 380.1 ps | 80.1 ps, mean 380.1 ps | `make clock-tree` |
-| Clock skew (`clk_core`, FF) | 60 ps | 50.5 ps | 50.7 ps | `make clock-tree` |
-| Starting utilization, aspect | 48%, 1.5 | 48.0%, 1.500 | same outline | floorplan check |
-| Outline (frozen) | die 24,990 to 24,992 um2 | 129.816 x 192.510 um, 24,991 um2 | 24,991 um2 | sign-off goals |
-| ECO instances added, resized or moved | at most 300 | -- | 2 added, 0 resized, 0 moved | sign-off goal `eco_instances` |
-| Ports, pins, outline, macros, clock tree, placement | frozen on the base | -- | 0 changes | sign-off `frozen` |
-| SLVT share | at most 30% (base), 32% (ECO) | 8.04% | 8.04% | `make slvt-share` |
-| Static IR drop | at most 3% | 0.95% (VSS), 0.87% (VDD) | 0.95% (VSS), 0.87% (VDD) | sign-off |
-| Power (workload, TT) | none set | 96.0 mW | 96.0 mW | sign-off |
-| Routing layers | M1 to M7 | M2 to M7 | M2 to M7 | sign-off routing |
-| DRC | no error beyond a stock block's | passes | passes | sign-off |
-| Routing, LVS | clean | clean | clean | sign-off |
-| Equivalence | final netlist to synthesized RTL | proved | proved (patched RTL) | sign-off |
-| Line and branch coverage | at least 90% | 99.5%, 98.7% | 99.5%, 98.7% (patched RTL) | sign-off |
-| Mutants caught | at least 85% of all, 70% of control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (patched RTL) | sign-off |
-| Synthesized instances | limits file 100,000, sign-off ceiling 150,000 (plan: about 64,000) | 63,932 (59,435 without buffers and ties) | 63,643 (59,342) | sign-off |
-| Routed instances | plan: about 72,000 | 70,065 placed cells | 70,067 placed cells | `make slvt-share` |
-| Scan | nine chains | 9 chains, 10,548 flip-flops shift | same | `make scan-shift` |
+| Target | Limit | Base (F10) | Base (F11) | ECO (E1) | Source |
+|---|---|---|---|---|---|
+| Sustained throughput | at least 3,276 Gb/s | 3,276.8 Gb/s | 3,276.8 Gb/s | 3,276.8 Gb/s | sign-off bench |
+| Arrival to configuration | at most 19 cycles | 18 cycles | 18 cycles | 18 cycles | sign-off bench |
+| Setup, routed, both modes, SS/TT/FF | no negative slack | +5.7 ps (func, SS) | +7.0 ps (func, SS) | +5.8 ps (func, SS) | sign-off |
+| Hold, routed, both modes, SS/TT/FF | no negative slack | +9.4 ps (FF) | +9.6 ps (FF) | +9.7 ps (FF) | sign-off |
+| Slew, capacitance | Liberty and SDC limits | 0 pins over (worst 271.7 of 320 ps at SS) | 0 pins over (271.6 ps) | 0 pins over (271.7 ps) | sign-off |
+| Clock-pin slew at TT | at most 60 ps | 55.6 ps | 58.0 ps | 55.6 ps | sign-off |
+| Port-register skew | at most 62.5 ps | 50.6 ps (SS) | 50.4 ps (SS) | 50.6 ps (SS) | sign-off |
+| Clock skew, insertion (`clk_core`, SS) | 100 ps, 450 ps | 80.6 ps, mean 380.1 ps | 80.1 ps, mean 379.2 ps | 80.1 ps, mean 380.1 ps | `make clock-tree` |
+| Clock skew (`clk_core`, FF) | 60 ps | 50.5 ps | 50.1 ps | 50.7 ps | `make clock-tree` |
+| Starting utilization, aspect | 48%, 1.5 | 48.0%, 1.500 | 48.0%, 1.500 | same outline | floorplan check |
+| Outline (frozen) | die 24,990 to 24,992 um2 | 129.816 x 192.510 um, 24,991 um2 | 24,991 um2 | 24,991 um2 | sign-off goals |
+| ECO instances added, resized or moved | at most 300 | -- | -- | 2 added, 0 resized, 0 moved | sign-off goal `eco_instances` |
+| Ports, pins, outline, macros, clock tree, placement | frozen on the base | -- | -- | 0 changes | sign-off `frozen` |
+| SLVT share | at most 30% (base), 32% (ECO) | 8.04% | 8.04% | 8.04% | `make slvt-share` |
+| Static IR drop | at most 3% | 0.95% (VSS), 0.87% (VDD) | 0.95% (VSS), 0.87% (VDD) | 0.95% (VSS), 0.87% (VDD) | sign-off |
+| Power (workload, TT) | none set | 96.0 mW | 96.0 mW | 96.0 mW | sign-off |
+| Routing layers | M1 to M7 | M2 to M7 | none above M7 | M2 to M7 | sign-off routing |
+| DRC | no error beyond a stock block's | passes | passes | passes | sign-off |
+| Routing, LVS | clean | clean | clean | clean | sign-off |
+| Equivalence | final netlist to synthesized RTL | proved | proved | proved (patched RTL) | sign-off |
+| Line and branch coverage | at least 90% | 99.5%, 98.7% | 99.5%, 98.7% | 99.5%, 98.7% (patched RTL) | sign-off |
+| Mutants caught | at least 85% of all, 70% of control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (patched RTL) | sign-off |
+| Synthesized instances | limits file 100,000, sign-off ceiling 150,000 (plan: about 64,000) | 63,932 (59,435 without buffers and ties) | 63,932 | 63,643 (59,342) | sign-off |
+| Routed instances | plan: about 72,000 | 70,065 placed cells | 70,039 placed cells | 70,067 placed cells | `make slvt-share` |
+| Scan | nine chains | 9 chains, 10,548 flip-flops shift | same | same | `make scan-shift` |
 
 ## RTL freeze
 
@@ -107,7 +130,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | `doc/models.rst` | Murphi models of the credit messages and the queue pipeline |
 | `doc/verification.rst` | Reference model, test plan, coverage and mutants |
 | `doc/checks.rst` | The project's own checks |
-| `runs/` | Run table, run records (First full pass, Second to Fifth pass, ECO revision), sign-off output of F9, F10 and release 1.0, worst paths of F9, F10 and E1, layout picture |
+| `runs/` | Run table, run records (First full pass, Second to Sixth pass, ECO revision), sign-off output of F9, F10, release 1.0 and F11, worst paths of F9, F10, E1 and F11, layout picture |
 
 ## Tools
 
@@ -135,11 +158,14 @@ also needs Debian's `rumur`.
 
 Each flow stage restarts from the saved database of the stage before and is
 rebuilt only when the content of its inputs changes. Detailed routing takes
-most of a full build (about 2 hours at its own 12 threads, 30 GB). The
-repair stage's and the ECO's detailed routes each read the whole block again
-(1 hour 19 minutes and 31.5 GB for F10's repair stage, 1 hour 5 minutes and
-31.2 GB for the ECO), so no two detailed routes should run at once on a
-48 GB machine.
+most of a full build at its own 12 threads: 2 hours 14 minutes and 29.4 GB
+for F10, 59 minutes and 37.0 GB for F11 on another machine. The repair
+stage's and the ECO's detailed routes each read the whole block again
+(1 hour 19 minutes and 31.5 GB for F10's repair stage, 33 minutes and
+31.3 GB for F11's, 1 hour 5 minutes and 31.2 GB for the ECO), so no two
+detailed routes should run at once on a 48 GB machine. F11's whole base
+build and sign-off, from an empty work area, took about 2 hours 50 minutes
+of run time on that machine, without its two stopped repair routes.
 
 ## Hand-off views
 
@@ -152,6 +178,7 @@ without their driving cells (Arrowroot-SCH Integration Notes, section 10).
 | `arrowroot_sch` | `make views` | F10's final database (`b07e7e1`), the one that `make signoff` at `d55f8da` signed off | `build/views` |
 | `arrowroot_sch_eco` | `make views-eco` | E1's final database from `make signoff` at `d55f8da` | `build/views/eco` |
 
-Both were run in the work area after that `make signoff`. In both, the
+Both were run in the work area after that `make signoff`, on the earlier
+machine; they have not been rebuilt from run F11's database. In both, the
 clock-to-output arc of `xb_cfg_valid` starts at 653 ps in the slow model,
 480 ps in the typical one and 378 ps in the fast one.
