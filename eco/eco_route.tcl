@@ -427,6 +427,74 @@ filler_placement $fillers
 check_placement
 global_connect
 
+# ----------------------------------------------------------------------------
+# Wires that end on a pin at a routing-window edge
+# ----------------------------------------------------------------------------
+
+# The same step as the base's repair stage (flow/route_repair.tcl, record
+# Sixth pass): the router stops with DRT-1231 when a routing window takes
+# in a pin through a wire point on its edge and finds none of the pin's
+# access points inside. Every unchanged net with a wire point on a
+# global-routing cell line and inside a pin shape of its own net, on the
+# same layer, is routed again from its guides. Clock nets are left as they
+# are, since the tree is frozen.
+proc eco_window_nets {block} {
+  set grid [$block getGCellGrid]
+  set lines_x {}
+  foreach x [$grid getGridX] { dict set lines_x $x 1 }
+  set lines_y {}
+  foreach y [$grid getGridY] { dict set lines_y $y 1 }
+  set decoder [odb::dbWireDecoder]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set points {}
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        lassign [$decoder getPoint] x y
+        if {[dict exists $lines_x $x] || [dict exists $lines_y $y]} {
+          lappend points [list [[$decoder getLayer] getName] $x $y]
+        }
+      }
+    }
+    if {$points eq {}} continue
+    set found 0
+    foreach iterm [$net getITerms] {
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer rect
+        set layer_name [$layer getName]
+        foreach point $points {
+          lassign $point point_layer x y
+          if {$point_layer eq $layer_name
+              && $x >= [$rect xMin] && $x <= [$rect xMax]
+              && $y >= [$rect yMin] && $y <= [$rect yMax]} {
+            set found 1
+            break
+          }
+        }
+        if {$found} break
+      }
+      if {$found} break
+    }
+    if {$found} { lappend nets $net }
+  }
+  return $nets
+}
+
+set window_nets {}
+foreach net [eco_window_nets $block] {
+  if {[$net getSigType] eq "CLOCK"} continue
+  lappend window_nets $net
+}
+foreach net $window_nets {
+  eco_report "reroute [$net getName]: its wire ends on a pin at a cell line"
+  odb::dbWire_destroy [$net getWire]
+}
+eco_report [format "nets routed again for a pin at a cell line: %d" [llength $window_nets]]
+
 set route_args [concat \
   [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt \
         -output_maze $::env(RESULTS_DIR)/maze_eco.log] \
