@@ -165,12 +165,19 @@ its 60 ps limit than F10's, on a departure register's clock pin.
 5. Not done
 ===========
 
-* The ECO revision was not built on F11. ``make signoff`` went on to the
-  ECO stage after F11's sign-off; it was stopped before its detailed route
-  (about an hour and 31 GB) and sign-off could end in the session. Release
-  1.0's ECO revision, E1, rests on F10's database. The ECO stage's route
-  (``eco/eco_route.tcl``) does not have the cell-line step, so it could
-  stop with DRT-1231 in the same way.
+* The ECO revision on F11 is routed but not signed off. ``make signoff``
+  went on to the ECO stage after F11's sign-off, and the stage was given
+  the same cell-line step first, with clock nets left as they are (commit
+  ``664dd8d``). This run, E2, placed the same two cells at the same places
+  as E1 with no other cell resized or moved, routed 43 nets again for the
+  cell-line step and ended its detailed route with 0 markers after five
+  passes (757, 294, 253, 3 and 0) in about 28 minutes with a 31.0 GB peak;
+  289 nets have changed wires. Its own reading on the routed wires was
+  +7.2 ps of setup at SS and +7.8 ps of hold at FF for the block, and the
+  pointer and configuration enables went from 55.1 to 94.1 ps and from
+  382.1 to 142.9 ps of setup slack. The command was stopped after the ECO
+  route, before the ECO's finish stage and sign-off, to end the session.
+  Release 1.0's ECO revision, E1, rests on F10's database.
 * The hand-off views were not rebuilt from F11.
 * Why the detailed route gave other results here than for F10, with the
   same inputs and tool version, was not found.

@@ -42,6 +42,7 @@ is counted only once a run is routed.
    F11  repair 2     stopped   --        --        --        0         591     23,617    --
    F11  repair 3     +7.0      0         +9.6      0         0         0       23,617    --
    F11  sign-off     +7.0      0         +9.6      0         0         0       23,617    9,527
+   E2   ECO route    +7.2      0         +7.8      0         0         0       23,617    --
    ===  ===========  ========  ========  ========  ========  ========  ======  ========  =========
 
 P2 and P3 were rebuilt on RTL edits of ``sch_request`` and
@@ -112,5 +113,7 @@ with DRT-1231; their DRC figures are the router's marker counts after the
 pass before. Repair 3 is the stage with the cell-line step of commit
 ``30f528e``, and its DRC figure is the router's count after its last pass.
 F11's sign-off row is ``signoff run`` with ``--record`` in ``make signoff``
-at commit ``30f528e``: SIGNOFF PASS, recorded in ``runs/signoff.csv``. The
-ECO revision was not built on F11.
+at commit ``30f528e``: SIGNOFF PASS, recorded in ``runs/signoff.csv``. E2
+is the ECO stage on F11's final database in the same command, at commit
+``664dd8d``; its row is the stage's own reading after its detailed route,
+and the command was stopped before the ECO's sign-off.

@@ -22,14 +22,15 @@ revision's layout differs by two cells and the rerouted wires of 265 nets.
 
 **Release 1.0: both revisions are signed off with SIGNOFF PASS.** At the
 current commit the base revision also rebuilds from an empty work area and
-signs off (run F11); the ECO revision has not yet been built on F11.
+signs off (run F11); the ECO revision is routed on F11 (run E2) but not
+signed off.
 
 | Revision | Run | Verdict | Database |
 |---|---|---|---|
 | `arrowroot_sch` (base) | F10 | SIGNOFF PASS, 28 checks passed (release 1.0) | routed flow of commit `b07e7e1` |
 | `arrowroot_sch_eco` (ECO) | E1 | SIGNOFF PASS, 29 checks passed (release 1.0) | F10's final database with the ECO of commit `d55f8da` |
 | `arrowroot_sch` (base) | F11 | SIGNOFF PASS, 28 checks passed | `make signoff` from an empty work area, commit `30f528e` |
-| `arrowroot_sch_eco` (ECO) | -- | not built on F11 | -- |
+| `arrowroot_sch_eco` (ECO) | E2 | not signed off: routed clean, the ECO stage's own reading +7.2 ps setup, +7.8 ps hold | F11's final database with the ECO, commit `664dd8d` |
 
 The figures below come from one `make signoff` at commit `d55f8da`, run in
 the work area on a checkout with no local change
@@ -57,14 +58,17 @@ access point; since commit `30f528e` the repair stage routes every such
 net again (67 nets). F11 then routed clean and its sign-off passed: setup
 +7.0 ps at SS, hold +9.6 ps at FF (`runs/signoff_f11.txt`,
 `runs/worst_paths_f11.txt`). The base rows of `runs/signoff.csv` are F11's;
-its ECO rows are still E1's. The ECO revision was not built on F11, and
-the hand-off views were not rebuilt from it.
+its ECO rows are still E1's. The ECO stage then ran on F11's database
+(run E2, with the same cell-line step, commit `664dd8d`): the same two
+cells at the same places, no other cell resized or moved, and a clean
+route. The command was stopped there, before the ECO's finish stage and
+sign-off, to end the session. The hand-off views were not rebuilt from
+F11 or E2.
 
 Nothing is in `signoff/pending`. Open and weak points:
 
-* The ECO revision at the current commit: `make signoff` would build it on
-  F11's database, which has not been run. The ECO stage's route has no
-  cell-line step and could stop with DRT-1231 in the same way.
+* The ECO revision at the current commit is not signed off: run E2 is
+  routed, but its finish stage and sign-off have not run.
 * The detailed route does not give the same result on the two machines
   used, with the same inputs, tool version and thread count; the cause was
   not found.
