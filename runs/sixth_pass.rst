@@ -81,7 +81,7 @@ of the strip, so the stage's route asked for six per pin
 (``-min_access_points 6``, commit ``3964863``). The router found 14,433
 valid via access points against 12,484, but the route stopped again in the
 third pass on the same pin (2,042 and 591 markers before). The change was
-reverted (commit ``04e86ce``).
+reverted (commit ``06276b5``).
 
 4.3 Cause
 ---------
