@@ -89,13 +89,16 @@ ECO_SIGNOFF_OUT ?= build/signoff/arrowroot_sch_eco
 ECO_DATABASE    := $(ECO_RESULTS)/6_final.odb
 
 # The project's own checks on the ECO database, with the patched RTL for
-# the four-state simulation. Their logs go to a folder of their own.
+# the four-state simulation and the ECO's SLVT limit. Their logs go to a
+# folder of their own.
+ECO_SLVT_LIMIT ?= 32
 signoff-eco-checks: eco
 	status=0; \
 	scripts/fourstate.sh $(CHECKS_DIR)/eco/fourstate $(ECO_SOURCES)/rtl || status=1; \
 	$(MAKE) --no-print-directory -k scan-shift slvt-share bus-stages clock-tree \
 	  CHECKS_DIR=$(CHECKS_DIR)/eco CHECKS_DATABASE=$(ECO_DATABASE) \
-	  PLACED_DATABASE=$(ECO_DATABASE) SCAN_CHAIN_DIR=$(FLOW_WORK)/scan_tree || status=1; \
+	  PLACED_DATABASE=$(ECO_DATABASE) SCAN_CHAIN_DIR=$(FLOW_WORK)/scan_tree \
+	  SLVT_LIMIT=$(ECO_SLVT_LIMIT) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan FLOW_VARIANT=eco \
 	  CHECK_DATABASE=$(ECO_DATABASE) || status=1; \
 	exit $$status

@@ -11,6 +11,9 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.set_config("cell-box-visible", "false")
+# The register-file cell is a ghost cell in the GDS (no layout of its own):
+# its outline comes from the boxes, without the cell name drawn over it
+view.set_config("ghost-cells-visible", "false")
 view.load_layout(gds, 0)
 view.max_hier()
 layout = view.cellview(0).layout()
