@@ -27,10 +27,12 @@ moves at most 300 instances. Sections 2 to 7 therefore hold for both
 revisions. At the ports the revisions differ only in what a slot skip does
 (section 8).
 
-Both revisions are signed off in release 1.0: the base revision on run F10
-(record Fifth pass) and the ECO revision on run E1 (record ECO revision),
-each with SIGNOFF PASS from one ``make signoff`` at commit ``d55f8da``.
-Figures marked F10 or E1 come from those runs' final databases.
+Both revisions are signed off in release 1.1: the base revision on run F11
+(record Sixth pass) and the ECO revision on run E2 (record ECO revision,
+section 6), each with SIGNOFF PASS from one ``make signoff`` at commit
+``855ce12``. Figures marked F11 or E2 come from those runs' final
+databases. Release 1.0 signed off the same RTL and ECO on runs F10 and E1;
+its figures differ from these by a few picoseconds.
 
 2. Pins and edges
 =================
@@ -38,7 +40,7 @@ Figures marked F10 or E1 come from those runs' final databases.
 Every signal pin lies on the die edge, on a track of its layer, and is
 0.192 um long. The next table gives the pins by edge. Positions are counted
 from the die's south-west corner and were read from run F9's final database.
-Run F10 keeps F9's floorplan and pins.
+Runs F10 and F11 keep F9's floorplan and pins.
 
 ======  =======  ===================================================  =====  ================
 Edge    Layer    Ports                                                Pins   Span (um)
@@ -119,7 +121,7 @@ of the supply per rail, and it is the block's share of the chip's drop. The
 chip's own drop to the M9 pins adds to it. The drop analysed at placement
 took every M9 pin as a source (record Placement at full size, section 6),
 so the chip should feed every stripe of both nets. The power and drop
-figures of run F10 are given in section 9.
+figures of run F11 are given in section 9.
 
 5. Clocks, resets and scan
 ==========================
@@ -152,9 +154,9 @@ block's registers, so the chip must account for the block's insertion delay.
 The project's clock-tree check holds ``clk_core`` to a mean insertion delay
 of 450 ps and a skew of 100 ps at SS, and to 60 ps of skew at FF. The flow
 balances the gated subtrees after the tree is built (design plan, section
-3.1.1). On run F10's signed-off final database the check measured a mean
-of 380.1 ps and a skew of 80.6 ps at SS, and a mean of 234.4 ps and a skew
-of 50.5 ps at FF.
+3.1.1). On run F11's signed-off final database the check measured a mean
+of 379.2 ps and a skew of 80.1 ps at SS, and a mean of 233.7 ps and a skew
+of 50.1 ps at FF.
 
 In shift mode both clocks run at 10 ns with ``scan_en`` high. The nine chains
 run from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 7 shift on
@@ -199,10 +201,10 @@ Every input goes to a register and every output but ``xb_cfg_valid`` is
 driven directly by one. ``xb_cfg_valid`` is the AND of two ``clk_core``
 registers and is timed against the configuration's 680 ps (interface
 specification, section 7.4). Sign-off holds every port register within
-62.5 ps of the mean register arrival at every corner. In run F10 every
-port register lies within 50.6 ps of the mean at SS (``u_match.output_free[0]``
+62.5 ps of the mean register arrival at every corner. In run F11 every
+port register lies within 50.4 ps of the mean at SS (``u_match.output_free[0]``
 earliest), and the port paths meet their budgets at every corner in both
-modes: the worst output is ``xb_cfg_valid`` with 205.1 ps of setup slack at
+modes: the worst output is ``xb_cfg_valid`` with 202.0 ps of setup slack at
 SS.
 
 7. Neighbours
@@ -263,12 +265,14 @@ configuration loads become ``slot_end & ~skip``, and the dequeue list still
 loads at every ``slot_end``.
 
 The ECO revision passes the testbench, coverage and mutants on its patched
-sources. On the routed database of run F10 its physical ECO (run E1) added
+sources. On the routed database of run F11 its physical ECO (run E2) added
 one ``AO21x1`` and one inverter that drive both clock-gate enables, and
 moved, resized and removed no cell. No flip-flop was added, so the clock
 tree and the scan chains are those of the base. The pointer enable's setup
-slack at SS went from 52.4 to 102.3 ps and the configuration enable's from
-379.3 to 156.4 ps, and the block's worst setup slack stayed at +5.8 ps.
+slack at SS went from 55.1 to 94.1 ps and the configuration enable's from
+382.1 to 142.9 ps, and the block's worst setup slack is +7.2 ps. On run
+F10 (release 1.0, run E1) the same cells gave 52.4 to 102.3 ps and 379.3 to
+156.4 ps.
 
 9. Estimates
 ============
@@ -284,10 +288,10 @@ Figure                           Value                                       Sou
 Power per register file          4.3 mW from its Liberty and 2.0 mW          Design plan, section 7
                                  specified, about 6.4 mW
 Power of the west half           77 mW                                       Design plan, section 7
-Power of the block               96.0 mW                                     Sign-off, run F10
-Static IR drop                   0.87% (``VDD``), 0.95% (``VSS``)            Sign-off, run F10
-Setup at SS, hold at FF          +5.7 ps, +9.4 ps                            Sign-off, run F10
-Setup at SS, hold at FF (ECO)    +5.8 ps, +9.7 ps                            Sign-off, run E1
+Power of the block               96.0 mW                                     Sign-off, run F11
+Static IR drop                   0.87% (``VDD``), 0.95% (``VSS``)            Sign-off, run F11
+Setup at SS, hold at FF          +7.0 ps, +9.6 ps                            Sign-off, run F11
+Setup at SS, hold at FF (ECO)    +7.2 ps, +7.8 ps                            Sign-off, run E2
 ===============================  ==========================================  =====================
 
 The planned Liberty models of section 10 will be estimates in the same way.
@@ -299,12 +303,12 @@ register files, is closed.
 ==================
 
 ``make views`` wrote the base revision's views to ``build/views`` from run
-F10's signed-off final database at commit ``b07e7e1``, and ``make
-views-eco`` wrote the ECO revision's views, named ``arrowroot_sch_eco``, to
-``build/views/eco`` from run E1's final database of ``make signoff`` at
-``d55f8da``. That run was made with the target ``eco`` held (``make -o eco
-views-eco``), because the ECO's sign-off was reading its patched sources at
-the time and ``eco`` would have written them again. Each Liberty model was
+F11's signed-off final database, and ``make views-eco`` wrote the ECO
+revision's views, named ``arrowroot_sch_eco``, to ``build/views/eco`` from
+run E2's final database, both in the work area of ``make signoff`` at
+commit ``855ce12``. The ECO's views were made with the target ``eco`` held
+(``make -o eco views-eco``), because the ECO's sign-off was reading its
+patched sources at the time and ``eco`` would have written them again. Each Liberty model was
 written in an OpenROAD session of its own with one corner loaded, from the
 functional constraints without their driving cells. The next table lists
 the base revision's files, and the ECO revision's carry its name in the
@@ -328,6 +332,6 @@ SDC              ``arrowroot_sch_func.sdc``,                   One per mode, wri
 
 The Liberty models carry the clock insertion delay of the built tree. As a
 check of the one-corner sessions, the clock-to-output arc of
-``xb_cfg_valid`` starts at 653 ps in the slow model, 480 ps in the typical
-one and 378 ps in the fast one (first entry of each table), in both
-revisions.
+``xb_cfg_valid`` starts at 656 ps in the slow model, 481 ps in the typical
+one and 379 ps in the fast one (first entry of each table), in both
+revisions (release 1.0's views: 653, 480 and 378 ps).

@@ -115,7 +115,8 @@ configuration register, against which 155 ps of clock skew works (record
 Fourth pass, section 7). Run F10, with the gated subtrees balanced and a
 repair on the routed database, met setup at sign-off with +5.7 ps, again on
 a path from a grant register to the request snapshot (record Fifth pass,
-section 4).
+section 4). Run F11, the same RTL and flow rebuilt from an empty work area,
+met it with +7.0 ps on the same kind of path (record Sixth pass, section 5).
 
 A one-hot final matching between ``sch_match`` and ``sch_request`` raised
 the snapshot path to +257 ps in the joint trial, but it is not in the frozen
@@ -124,4 +125,7 @@ configuration clock gates, for function and not for timing. On the routed
 block (run E1, record ECO revision) the pointer enable's setup slack at SS
 went from 52.4 to 102.3 ps and the configuration enable's from 379.3 to
 156.4 ps, and the worst path of the block, again grant to snapshot, went
-from +5.7 to +5.8 ps.
+from +5.7 to +5.8 ps. On run F11 (run E2, record ECO revision, section 6)
+the same change took the pointer enable from 55.1 to 94.1 ps and the
+configuration enable from 382.1 to 142.9 ps, and the worst path from +7.0
+to +7.2 ps.

@@ -162,25 +162,35 @@ register to a request snapshot register through an ``HB4xp67`` hold cell on
 the snapshot register's D input. The clock-pin slew at TT is 2 ps closer to
 its 60 ps limit than F10's, on a departure register's clock pin.
 
-5. Not done
+6. ECO revision on F11
+======================
+
+``make signoff`` went on to the ECO stage after F11's sign-off. The stage
+was given the same cell-line step first, with clock nets left as they are
+(commit ``664dd8d``). This run, E2, placed the same two cells at the same
+places as E1 with no other cell resized or moved, routed 43 nets again for
+the cell-line step and ended its detailed route with 0 markers after five
+passes in 34 minutes with a 31.0 GB peak. The command was stopped after
+the ECO route, before the ECO's finish stage and sign-off, to end the
+session.
+
+The next ``make signoff``, at commit ``855ce12`` in the same work area,
+reused every stamped stage, signed off F11 again with the same figures and
+worst paths, and finished and signed off E2: SIGNOFF PASS for both (record
+ECO revision, section 6; ``runs/signoff_release11.txt``). The hand-off
+views of both revisions were then rebuilt from F11 and E2 (``make views``
+and ``make -o eco views-eco``).
+
+7. Not done
 ===========
 
-* The ECO revision on F11 is routed but not signed off. ``make signoff``
-  went on to the ECO stage after F11's sign-off, and the stage was given
-  the same cell-line step first, with clock nets left as they are (commit
-  ``664dd8d``). This run, E2, placed the same two cells at the same places
-  as E1 with no other cell resized or moved, routed 43 nets again for the
-  cell-line step and ended its detailed route with 0 markers after five
-  passes (757, 294, 253, 3 and 0) in about 28 minutes with a 31.0 GB peak;
-  289 nets have changed wires. Its own reading on the routed wires was
-  +7.2 ps of setup at SS and +7.8 ps of hold at FF for the block, and the
-  pointer and configuration enables went from 55.1 to 94.1 ps and from
-  382.1 to 142.9 ps of setup slack. The command was stopped after the ECO
-  route, before the ECO's finish stage and sign-off, to end the session.
-  Release 1.0's ECO revision, E1, rests on F10's database.
-* The hand-off views were not rebuilt from F11.
+* No single ``make signoff`` ran from an empty work area to both
+  verdicts: F11's command stopped twice in the repair stage and once after
+  the ECO route, and the last part ran in the next command on the stamped
+  stages.
 * Why the detailed route gave other results here than for F10, with the
   same inputs and tool version, was not found.
 * The cell-line step is a work-around of a router fault: it removes the
-  condition that made the router stop, but the new routes of the 283
-  rerouted nets could in principle create it again.
+  condition that made the router stop, but the new routes of the rerouted
+  nets (67 in the repair stage, 43 in the ECO stage) could in principle
+  create it again.

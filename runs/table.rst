@@ -43,6 +43,8 @@ is counted only once a run is routed.
    F11  repair 3     +7.0      0         +9.6      0         0         0       23,617    --
    F11  sign-off     +7.0      0         +9.6      0         0         0       23,617    9,527
    E2   ECO route    +7.2      0         +7.8      0         0         0       23,617    --
+   F11  release 1.1  +7.0      0         +9.6      0         0         0       23,617    9,527
+   E2   release 1.1  +7.2      0         +7.8      0         0         0       23,617    9,527
    ===  ===========  ========  ========  ========  ========  ========  ======  ========  =========
 
 P2 and P3 were rebuilt on RTL edits of ``sch_request`` and
@@ -117,3 +119,12 @@ at commit ``30f528e``: SIGNOFF PASS, recorded in ``runs/signoff.csv``. E2
 is the ECO stage on F11's final database in the same command, at commit
 ``664dd8d``; its row is the stage's own reading after its detailed route,
 and the command was stopped before the ECO's sign-off.
+
+The rows release 1.1 are one ``make signoff`` at commit ``855ce12`` in the
+work area, on a checkout with no local change (record ECO revision,
+section 6). It reused every stage of F11 and E2 from its content stamp,
+signed off F11's final database again with the same figures and worst
+paths, ran the ECO's finish stage and GDS, and signed off E2. Both verdicts
+were SIGNOFF PASS (``runs/signoff_release11.txt``), and commit ``7cc6258``
+records both revisions' figures in ``runs/signoff.csv``; it is release
+1.1. Their DRC figures are the deck's, which passed.

@@ -8,112 +8,116 @@ eight-cycle slot, issues it as the crossbar configuration, sends four
 departure descriptors per cycle and returns per-input credits. A 513-bit
 cell-buffer bus crosses the block in two pipeline stages.
 
-![Final layout of run F10](runs/arrowroot_sch_layout.png)
+![Final layout of run F11](runs/arrowroot_sch_layout.png)
 
-Run F10, final database of the base revision (commit `b07e7e1`): the twelve
+Run F11, final database of the base revision (release 1.1): the twelve
 register files (dark outlines) in three columns in the west, queue-table
 and link registers (blue), the request array (green), the matcher's
 registers (red) in the east, departure registers (purple), credit registers
 (brown), and the two bus stages (orange) in their regions in the south
 band. Other cells are grey and the routing M3 to M7 is drawn faint. The ECO
-revision's layout differs by two cells and the rerouted wires of 265 nets.
+revision's layout (run E2) differs by two cells and the rerouted wires of
+289 nets.
 
 ## Status
 
-**Release 1.0: both revisions are signed off with SIGNOFF PASS.** At the
-current commit the base revision also rebuilds from an empty work area and
-signs off (run F11); the ECO revision is routed on F11 (run E2) but not
-signed off.
+**Release 1.1 (commit `7cc6258`): both revisions are signed off with
+SIGNOFF PASS.**
 
 | Revision | Run | Verdict | Database |
 |---|---|---|---|
-| `arrowroot_sch` (base) | F10 | SIGNOFF PASS, 28 checks passed (release 1.0) | routed flow of commit `b07e7e1` |
+| `arrowroot_sch` (base) | F11 | SIGNOFF PASS, 28 checks passed (release 1.1) | built from an empty work area, repair stage of commit `30f528e` |
+| `arrowroot_sch_eco` (ECO) | E2 | SIGNOFF PASS, 29 checks passed (release 1.1) | F11's final database with the ECO of commit `664dd8d` |
+| `arrowroot_sch` (base) | F10 | SIGNOFF PASS, 28 checks passed (release 1.0) | routed flow of commit `b07e7e1`, earlier machine |
 | `arrowroot_sch_eco` (ECO) | E1 | SIGNOFF PASS, 29 checks passed (release 1.0) | F10's final database with the ECO of commit `d55f8da` |
-| `arrowroot_sch` (base) | F11 | SIGNOFF PASS, 28 checks passed | `make signoff` from an empty work area, commit `30f528e` |
-| `arrowroot_sch_eco` (ECO) | E2 | not signed off: routed clean, the ECO stage's own reading +7.2 ps setup, +7.8 ps hold | F11's final database with the ECO, commit `664dd8d` |
 
-The figures below come from one `make signoff` at commit `d55f8da`, run in
-the work area on a checkout with no local change
-(`runs/signoff_release1.txt`). Every flow stage there had been built from
-committed files and was reused only where the content of its inputs matched
-its stamp; the ECO's detailed route, finish and GDS ran in this command.
-It was not a build from an empty work area. Commit `f61db90` records both
-revisions' figures in `runs/signoff.csv` and is release 1.0; it changes
-nothing else.
+Release 1.1's figures come from one `make signoff` at commit `855ce12`,
+run in the work area on a checkout with no local change
+(`runs/signoff_release11.txt`). Every flow stage there had been built
+from committed files and was reused only where the content of its inputs
+matched its stamp; the base sign-off repeated F11's figures and worst paths
+exactly, and the ECO's finish stage, GDS and sign-off ran in this command.
+Commit `7cc6258` records both revisions' figures in `runs/signoff.csv`.
+Its flow and sign-off inputs are those of `855ce12`; it also gives the
+ECO's own SLVT check the ECO's 32% limit (run again at `7cc6258`, passing)
+and draws the layout picture without the register files' cell names.
 
-`signoff run --release` then ran on both configurations at `f61db90` in
-the same work area, with nothing open: SIGNOFF PASS for `arrowroot_sch` (29
-checks passed, the figures within the record's bounds of
-`runs/signoff.csv`) and for `arrowroot_sch_eco` (30 passed). A base release
-run started earlier beside the ECO's detailed route was stopped after 28
-minutes, because the two together held 44 of the machine's 47 GB.
+`signoff run --release` then ran on both configurations at `7cc6258` in
+the same work area, with nothing open, each with its own `--out`:
+SIGNOFF PASS for `arrowroot_sch` (29 checks passed, the figures within the
+record's bounds of `runs/signoff.csv`) and for `arrowroot_sch_eco` (30
+passed), in `runs/signoff_release11.txt`.
 
-Run F11 (record Sixth pass) is `make signoff` from an empty work area on
-a replaced machine, started at commit `07d069c`. Its stages up to global
-route gave F10's figures exactly, but its detailed route differed from
-F10's, and the repair stage's route then stopped twice with the router's
-error DRT-1231 on one scan flop's `SE` pin. The cause was a wire of that
-pin's net cut on a global-routing cell line on the pin, just short of its
-access point; since commit `30f528e` the repair stage routes every such
-net again (67 nets). F11 then routed clean and its sign-off passed: setup
-+7.0 ps at SS, hold +9.6 ps at FF (`runs/signoff_f11.txt`,
-`runs/worst_paths_f11.txt`). The base rows of `runs/signoff.csv` are F11's;
-its ECO rows are still E1's. The ECO stage then ran on F11's database
-(run E2, with the same cell-line step, commit `664dd8d`): the same two
-cells at the same places, no other cell resized or moved, and a clean
-route. The command was stopped there, before the ECO's finish stage and
-sign-off, to end the session. The hand-off views were not rebuilt from
-F11 or E2.
+How the databases were built (record Sixth pass): run F11 is `make
+signoff` from an empty work area on a replaced machine, started at commit
+`07d069c`. Its stages up to global route gave F10's figures exactly, but
+its detailed route differed from F10's, and the repair stage's route then
+stopped twice with the router's error DRT-1231 on one scan flop's `SE`
+pin. The cause was a wire of that pin's net cut on a global-routing cell
+line on the pin, just short of its access point; since commit `30f528e`
+the repair stage routes every such net again (67 nets), and since
+`664dd8d` the ECO stage does the same (43 nets, clock nets left alone).
+The command was stopped once more after the ECO route to end a session,
+so no single `make signoff` ran from an empty work area to both verdicts.
+
+Release 1.0 (commit `f61db90`, runs F10 and E1 on the earlier machine) has
+the same RTL, constraints, testbench, ECO patch and sign-off
+configurations as release 1.1; its flow lacks the cell-line step of the
+repair and ECO stages. Its figures are kept in the target table.
 
 Nothing is in `signoff/pending`. Open and weak points:
 
-* The ECO revision at the current commit is not signed off: run E2 is
-  routed, but its finish stage and sign-off have not run.
+* No single `make signoff` has run from an empty work area to both
+  verdicts (see above). A full build takes about 4 hours on this machine.
 * The detailed route does not give the same result on the two machines
   used, with the same inputs, tool version and thread count; the cause was
   not found.
-* Setup closes with 5.7 ps (F10), 7.0 ps (F11) and 5.8 ps (E1) to spare at SS, on a
+* The cell-line step in the repair and ECO stages works around a router
+  fault (DRT-1231); the new routes of the rerouted nets could in principle
+  recreate the condition.
+* Setup closes with 7.0 ps (F11) and 7.2 ps (E2) to spare at SS, on a
   grant-to-snapshot path that ends in a 111 ps hold cell on the snapshot
-  register's shared D input.
+  register's shared D input. E2's hold margin is 7.8 ps at FF.
+* Clock-pin slew at TT is 58.0 ps against its 60 ps limit (F11, E2).
 * Every figure that rests on the register files is an estimate, because
   they have only a typical Liberty view.
-* The ECO stage rereads the whole block in detailed routing (about 75
-  minutes for two cells).
+* The ECO stage rereads the whole block in detailed routing (34 minutes
+  for two cells in E2).
 
 ## Targets
 
-Figures are from run F10's sign-off (base) and run E1's sign-off (ECO),
-both in `make signoff` at `d55f8da` (release 1.0), and from run F11's
-sign-off (base) in `make signoff` at `30f528e`, unless the row names
-another source.
+Figures are from run F11's and run E2's sign-off in `make signoff` at
+`855ce12` (release 1.1) and from run F10's and run E1's sign-off in
+`make signoff` at `d55f8da` (release 1.0), unless the row names another
+source.
 
-| Target | Limit | Base (F10) | Base (F11) | ECO (E1) | Source |
-|---|---|---|---|---|---|
-| Sustained throughput | at least 3,276 Gb/s | 3,276.8 Gb/s | 3,276.8 Gb/s | 3,276.8 Gb/s | sign-off bench |
-| Arrival to configuration | at most 19 cycles | 18 cycles | 18 cycles | 18 cycles | sign-off bench |
-| Setup, routed, both modes, SS/TT/FF | no negative slack | +5.7 ps (func, SS) | +7.0 ps (func, SS) | +5.8 ps (func, SS) | sign-off |
-| Hold, routed, both modes, SS/TT/FF | no negative slack | +9.4 ps (FF) | +9.6 ps (FF) | +9.7 ps (FF) | sign-off |
-| Slew, capacitance | Liberty and SDC limits | 0 pins over (worst 271.7 of 320 ps at SS) | 0 pins over (271.6 ps) | 0 pins over (271.7 ps) | sign-off |
-| Clock-pin slew at TT | at most 60 ps | 55.6 ps | 58.0 ps | 55.6 ps | sign-off |
-| Port-register skew | at most 62.5 ps | 50.6 ps (SS) | 50.4 ps (SS) | 50.6 ps (SS) | sign-off |
-| Clock skew, insertion (`clk_core`, SS) | 100 ps, 450 ps | 80.6 ps, mean 380.1 ps | 80.1 ps, mean 379.2 ps | 80.1 ps, mean 380.1 ps | `make clock-tree` |
-| Clock skew (`clk_core`, FF) | 60 ps | 50.5 ps | 50.1 ps | 50.7 ps | `make clock-tree` |
-| Starting utilization, aspect | 48%, 1.5 | 48.0%, 1.500 | 48.0%, 1.500 | same outline | floorplan check |
-| Outline (frozen) | die 24,990 to 24,992 um2 | 129.816 x 192.510 um, 24,991 um2 | 24,991 um2 | 24,991 um2 | sign-off goals |
-| ECO instances added, resized or moved | at most 300 | -- | -- | 2 added, 0 resized, 0 moved | sign-off goal `eco_instances` |
-| Ports, pins, outline, macros, clock tree, placement | frozen on the base | -- | -- | 0 changes | sign-off `frozen` |
-| SLVT share | at most 30% (base), 32% (ECO) | 8.04% | 8.04% | 8.04% | `make slvt-share` |
-| Static IR drop | at most 3% | 0.95% (VSS), 0.87% (VDD) | 0.95% (VSS), 0.87% (VDD) | 0.95% (VSS), 0.87% (VDD) | sign-off |
-| Power (workload, TT) | none set | 96.0 mW | 96.0 mW | 96.0 mW | sign-off |
-| Routing layers | M1 to M7 | M2 to M7 | none above M7 | M2 to M7 | sign-off routing |
-| DRC | no error beyond a stock block's | passes | passes | passes | sign-off |
-| Routing, LVS | clean | clean | clean | clean | sign-off |
-| Equivalence | final netlist to synthesized RTL | proved | proved | proved (patched RTL) | sign-off |
-| Line and branch coverage | at least 90% | 99.5%, 98.7% | 99.5%, 98.7% | 99.5%, 98.7% (patched RTL) | sign-off |
-| Mutants caught | at least 85% of all, 70% of control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (patched RTL) | sign-off |
-| Synthesized instances | limits file 100,000, sign-off ceiling 150,000 (plan: about 64,000) | 63,932 (59,435 without buffers and ties) | 63,932 | 63,643 (59,342) | sign-off |
-| Routed instances | plan: about 72,000 | 70,065 placed cells | 70,039 placed cells | 70,067 placed cells | `make slvt-share` |
-| Scan | nine chains | 9 chains, 10,548 flip-flops shift | same | same | `make scan-shift` |
+| Target | Limit | Base (F11) | ECO (E2) | Base (F10) | ECO (E1) | Source |
+|---|---|---|---|---|---|---|
+| Sustained throughput | at least 3,276 Gb/s | 3,276.8 Gb/s | 3,276.8 Gb/s | 3,276.8 Gb/s | 3,276.8 Gb/s | sign-off bench |
+| Arrival to configuration | at most 19 cycles | 18 cycles | 18 cycles | 18 cycles | 18 cycles | sign-off bench |
+| Setup, routed, both modes, SS/TT/FF | no negative slack | +7.0 ps (func, SS) | +7.2 ps (func, SS) | +5.7 ps (func, SS) | +5.8 ps (func, SS) | sign-off |
+| Hold, routed, both modes, SS/TT/FF | no negative slack | +9.6 ps (FF) | +7.8 ps (FF) | +9.4 ps (FF) | +9.7 ps (FF) | sign-off |
+| Slew, capacitance | Liberty and SDC limits | 0 pins over (worst 271.6 of 320 ps at SS) | 0 pins over (271.2 ps) | 0 pins over (271.7 ps) | 0 pins over (271.7 ps) | sign-off |
+| Clock-pin slew at TT | at most 60 ps | 58.0 ps | 58.0 ps | 55.6 ps | 55.6 ps | sign-off |
+| Port-register skew | at most 62.5 ps | 50.4 ps (SS) | 50.4 ps (SS) | 50.6 ps (SS) | 50.6 ps (SS) | sign-off |
+| Clock skew, insertion (`clk_core`, SS) | 100 ps, 450 ps | 80.1 ps, mean 379.2 ps | 80.3 ps, mean 379.3 ps | 80.6 ps, mean 380.1 ps | 80.1 ps, mean 380.1 ps | `make clock-tree` |
+| Clock skew (`clk_core`, FF) | 60 ps | 50.1 ps | 50.1 ps | 50.5 ps | 50.7 ps | `make clock-tree` |
+| Starting utilization, aspect | 48%, 1.5 | 48.0%, 1.500 | same outline | 48.0%, 1.500 | same outline | floorplan check |
+| Outline (frozen) | die 24,990 to 24,992 um2 | 129.816 x 192.510 um, 24,991 um2 | 24,991 um2 | 24,991 um2 | 24,991 um2 | sign-off goals |
+| ECO instances added, resized or moved | at most 300 | -- | 2 added, 0 resized, 0 moved | -- | 2 added, 0 resized, 0 moved | sign-off goal `eco_instances` |
+| Ports, pins, outline, macros, clock tree, placement | frozen on the base | -- | 0 changes | -- | 0 changes | sign-off `frozen` |
+| SLVT share | at most 30% (base), 32% (ECO) | 8.04% | 8.04% | 8.04% | 8.04% | `make slvt-share` |
+| Static IR drop | at most 3% | 0.95% (VSS), 0.87% (VDD) | 0.95% (VSS), 0.87% (VDD) | 0.95% (VSS), 0.87% (VDD) | 0.95% (VSS), 0.87% (VDD) | sign-off |
+| Power (workload, TT) | none set | 96.0 mW | 96.0 mW | 96.0 mW | 96.0 mW | sign-off |
+| Routing layers | M1 to M7 | none above M7 | none above M7 | M2 to M7 | M2 to M7 | sign-off routing |
+| DRC | no error beyond a stock block's | passes | passes | passes | passes | sign-off |
+| Routing, LVS | clean | clean | clean | clean | clean | sign-off |
+| Equivalence | final netlist to synthesized RTL | proved | proved (patched RTL) | proved | proved (patched RTL) | sign-off |
+| Line and branch coverage | at least 90% | 99.5%, 98.7% | 99.5%, 98.7% (patched RTL) | 99.5%, 98.7% | 99.5%, 98.7% (patched RTL) | sign-off |
+| Mutants caught | at least 85% of all, 70% of control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (patched RTL) | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (patched RTL) | sign-off |
+| Synthesized instances | limits file 100,000, sign-off ceiling 150,000 (plan: about 64,000) | 63,932 (59,435 without buffers and ties) | 63,643 (59,342) | 63,932 | 63,643 (59,342) | sign-off |
+| Routed instances | plan: about 72,000 | 70,039 placed cells | 70,041 placed cells | 70,065 placed cells | 70,067 placed cells | `make slvt-share` |
+| Scan | nine chains | 9 chains, 10,548 flip-flops shift | same | same | same | `make scan-shift` |
 
 ## RTL freeze
 
@@ -134,7 +138,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | `doc/models.rst` | Murphi models of the credit messages and the queue pipeline |
 | `doc/verification.rst` | Reference model, test plan, coverage and mutants |
 | `doc/checks.rst` | The project's own checks |
-| `runs/` | Run table, run records (First full pass, Second to Sixth pass, ECO revision), sign-off output of F9, F10, release 1.0 and F11, worst paths of F9, F10, E1 and F11, layout picture |
+| `runs/` | Run table, run records (First full pass, Second to Sixth pass, ECO revision), sign-off output of F9, F10, release 1.0, F11 and release 1.1, worst paths of F9, F10, E1, F11 and E2, layout picture |
 
 ## Tools
 
@@ -166,10 +170,12 @@ most of a full build at its own 12 threads: 2 hours 14 minutes and 29.4 GB
 for F10, 59 minutes and 37.0 GB for F11 on another machine. The repair
 stage's and the ECO's detailed routes each read the whole block again
 (1 hour 19 minutes and 31.5 GB for F10's repair stage, 33 minutes and
-31.3 GB for F11's, 1 hour 5 minutes and 31.2 GB for the ECO), so no two
-detailed routes should run at once on a 48 GB machine. F11's whole base
-build and sign-off, from an empty work area, took about 2 hours 50 minutes
-of run time on that machine, without its two stopped repair routes.
+31.3 GB for F11's, 1 hour 5 minutes and 31.2 GB for the ECO E1, 34
+minutes and 31.0 GB for E2), so no two detailed routes should run at once
+on a 48 GB machine. F11's whole base build and sign-off, from an empty work
+area, took about 2 hours 50 minutes of run time on that machine, without
+its two stopped repair routes; the ECO's cones, route, finish and GDS took
+about 50 minutes more, and its sign-off about 30.
 
 ## Hand-off views
 
@@ -179,10 +185,12 @@ without their driving cells (Arrowroot-SCH Integration Notes, section 10).
 
 | Revision | Command | Database | Folder |
 |---|---|---|---|
-| `arrowroot_sch` | `make views` | F10's final database (`b07e7e1`), the one that `make signoff` at `d55f8da` signed off | `build/views` |
-| `arrowroot_sch_eco` | `make views-eco` | E1's final database from `make signoff` at `d55f8da` | `build/views/eco` |
+| `arrowroot_sch` | `make views` | F11's final database, the one that `make signoff` at `855ce12` signed off (release 1.1) | `build/views` |
+| `arrowroot_sch_eco` | `make -o eco views-eco` | E2's final database from `make signoff` at `855ce12` (release 1.1) | `build/views/eco` |
 
-Both were run in the work area after that `make signoff`, on the earlier
-machine; they have not been rebuilt from run F11's database. In both, the
-clock-to-output arc of `xb_cfg_valid` starts at 653 ps in the slow model,
-480 ps in the typical one and 378 ps in the fast one.
+Both were run in the work area beside and after that `make signoff`; the
+ECO's with the target `eco` held, because its sign-off was reading the
+patched sources that `eco` writes again. In both, the clock-to-output arc
+of `xb_cfg_valid` starts at 656 ps in the slow model, 481 ps in the typical
+one and 379 ps in the fast one (release 1.0's views from F10 and E1: 653,
+480 and 378 ps).
