@@ -45,6 +45,12 @@ is counted only once a run is routed.
    E2   ECO route    +7.2      0         +7.8      0         0         0       23,617    --
    F11  release 1.1  +7.0      0         +9.6      0         0         0       23,617    9,527
    E2   release 1.1  +7.2      0         +7.8      0         0         0       23,617    9,527
+   F12  global rte   +39.8     0         +10.0     0         0         --      23,617    --
+   F12  detail rte   -18.1     --        +0.7      --        0         0       23,617    --
+   F12  repair       +9.3      0         +9.6      0         0         0       23,617    --
+   F12  sign-off     +9.3      0         +9.6      0         0         0       23,617    9,529
+   E3   ECO route    +9.3      0         +9.7      0         0         0       23,617    --
+   E3   sign-off     +9.3      0         +9.7      0         0         0       23,617    9,529
    ===  ===========  ========  ========  ========  ========  ========  ======  ========  =========
 
 P2 and P3 were rebuilt on RTL edits of ``sch_request`` and
@@ -128,3 +134,15 @@ paths, ran the ECO's finish stage and GDS, and signed off E2. Both verdicts
 were SIGNOFF PASS (``runs/signoff_release11.txt``), and commit ``7cc6258``
 records both revisions' figures in ``runs/signoff.csv``; it is release
 1.1. Their DRC figures are the deck's, which passed.
+
+F12 is one ``make signoff`` at commit ``7cc6258`` in a fresh clone in
+another folder with an empty work area, on F11's machine (record Seventh
+pass); its stages up to global route were run first by ``make
+global-route`` in the same clone. They gave F11's figures, and its
+global-route row repeats F11's; its detailed route differed from F11's.
+The detail-route and repair rows are the repair stage's own readings, and
+the sign-off row is ``signoff run`` with ``--record`` in that command:
+SIGNOFF PASS. Its DRC figure is the deck's, which passed. E3 is the ECO
+stage on F12's final database in the same command: its ECO-route row is the
+stage's own reading, and its sign-off row is ``signoff run`` with
+``--record``, SIGNOFF PASS.

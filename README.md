@@ -58,7 +58,20 @@ line on the pin, just short of its access point; since commit `30f528e`
 the repair stage routes every such net again (67 nets), and since
 `664dd8d` the ECO stage does the same (43 nets, clock nets left alone).
 The command was stopped once more after the ECO route to end a session,
-so no single `make signoff` ran from an empty work area to both verdicts.
+so F11's own command did not run from an empty work area to both verdicts.
+
+Run F12 (record Seventh pass) is one `make signoff` at release 1.1's
+commit `7cc6258` in a fresh clone in another folder, with an empty work
+area, on F11's machine; its stages up to global route were run first by
+`make global-route` in the same clone. They gave F11's figures exactly,
+but the detailed route again differed, so the router's result changes from
+run to run at a fixed thread count. F12's base sign-off gave SIGNOFF PASS
+(27 checks passed; the clone's folder has no locked limits beside it, so
+`lock` was not applicable) with setup +9.3 ps at SS and hold +9.6 ps at FF
+(`runs/signoff_f12.txt`, `runs/worst_paths_f12.txt`). The ECO stage on
+F12's database (run E3) placed the same two cells at the same places, and its sign-off gave SIGNOFF PASS (28 checks passed) with
+setup +9.3 ps and hold +9.7 ps. F12 and E3 are a rebuild check, not a
+release: release 1.1's figures stay F11's and E2's.
 
 Release 1.0 (commit `f61db90`, runs F10 and E1 on the earlier machine) has
 the same RTL, constraints, testbench, ECO patch and sign-off
@@ -67,11 +80,14 @@ repair and ECO stages. Its figures are kept in the target table.
 
 Nothing is in `signoff/pending`. Open and weak points:
 
-* No single `make signoff` has run from an empty work area to both
-  verdicts (see above). A full build takes about 4 hours on this machine.
-* The detailed route does not give the same result on the two machines
-  used, with the same inputs, tool version and thread count; the cause was
-  not found.
+* F12 and E3 ran their stages up to global route in a `make global-route`
+  just before their `make signoff`; no single command has run from an empty
+  work area to both verdicts. A full build takes about 4 hours on this
+  machine.
+* The detailed route does not repeat from run to run, even on one machine
+  with the same inputs, tool version and 12 threads (F11 and F12), so each
+  build ends with slightly different figures: setup +7.0 ps in F11 and
+  +9.3 ps in F12. The cause in the router was not found.
 * The cell-line step in the repair and ECO stages works around a router
   fault (DRT-1231); the new routes of the rerouted nets could in principle
   recreate the condition.
@@ -138,7 +154,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | `doc/models.rst` | Murphi models of the credit messages and the queue pipeline |
 | `doc/verification.rst` | Reference model, test plan, coverage and mutants |
 | `doc/checks.rst` | The project's own checks |
-| `runs/` | Run table, run records (First full pass, Second to Sixth pass, ECO revision), sign-off output of F9, F10, release 1.0, F11 and release 1.1, worst paths of F9, F10, E1, F11 and E2, layout picture |
+| `runs/` | Run table, run records (First full pass, Second to Seventh pass, ECO revision), sign-off output of F9, F10, release 1.0, F11, release 1.1 and F12, worst paths of F9, F10, E1, F11, E2 and F12, layout picture |
 
 ## Tools
 
