@@ -63,7 +63,8 @@ floorplan: synth
 
 global-place: floorplan
 	$(STAGE) global-place floorplan $(FLOW_RESULTS)/3_3_place_gp.odb \
-	  flow/scan_stitch.tcl flow/config.mk@Design flow/config.mk@Placement \
+	  flow/post_global_place.tcl flow/spare_cells.tcl flow/scan_stitch.tcl \
+	  flow/config.mk@Design flow/config.mk@Placement \
 	  -- $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 place: global-place

@@ -120,8 +120,16 @@ set_false_path -hold -from [get_ports {rst_core_n rst_ctl_n}]
 # Request and acknowledge levels
 # Each level enters a two-stage synchronizer of the receiving clock, so hold
 # is not checked and one clk_core period bounds the skew between the bits.
-set_max_delay 1250 -ignore_clock_latency -to [get_pins {u_regs.u_request_sync.stage1*/D u_ctl_port.u_acknowledge_sync.stage1*/D}]
-set_false_path -hold -to [get_pins {u_regs.u_request_sync.stage1*/D u_ctl_port.u_acknowledge_sync.stage1*/D}]
+# Each exception names the sending clock, so it covers only the crossing:
+# the request level comes from clk_ctl into clk_core, the acknowledge level
+# from clk_core into clk_ctl. The synchronous clear of the first stages comes
+# from the reset synchronizer of the receiving clock and keeps its hold
+# check. The crossings check of sign-off confirms that each first stage
+# receives only the one level from the other clock.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_ctl] -to [get_pins {u_regs.u_request_sync.stage1*/D}]
+set_false_path -hold -from [get_clocks clk_ctl] -to [get_pins {u_regs.u_request_sync.stage1*/D}]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins {u_ctl_port.u_acknowledge_sync.stage1*/D}]
+set_false_path -hold -from [get_clocks clk_core] -to [get_pins {u_ctl_port.u_acknowledge_sync.stage1*/D}]
 
 # Held address, write flag and write data
 # The requester holds these while the request is up, so their registers are

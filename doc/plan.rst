@@ -123,6 +123,27 @@ The register-file clock pins are taken off the tree before it is built and
 each gets its own ``BUFx12`` fed from the nearest register leaf's input, so
 that the memories are clocked at the registers' depth.
 
+In run F11 the tree builder left two faults that sign-off passed but that
+sat close to a limit or far above the other tree pins:
+
+* The worst register clock pin at TT, 58.0 ps against 60, was
+  ``g_lane[1].u_depart.dep_desc[35]`` on the leaf
+  ``clknet_2_1__leaf_g_lane[1].u_depart.desc_clk``: one ``BUFx8`` at
+  x = 69 um fed eight registers from x = 42 to 124 um, with 20 fF of wire
+  and the far pin 55 um away. For a gated subtree with a few registers the
+  tree builder keeps one cluster however far apart they are. The tree stage
+  therefore splits such a leaf: its registers are halved along the longer
+  side of their box until each part lies within 20 um (Manhattan) of its
+  centre (``CTS_LEAF_REACH``), and each further part gets a buffer of the
+  leaf's master at its centre, fed from the leaf's input. The balance of
+  section 3.1.1 runs after it.
+* The bus-stage data gates' ``CLK`` pins saw 139 and 136 ps at TT (158 ps
+  at SS). One ``BUFx12`` (``clkbuf_1_0_0_clk_core``) drove the south half of
+  the gate tree's first level, 13 leaf buffers and four clock gates over
+  59 fF of wire; its far pins, the two bus-stage gates and five leaf buffers
+  near the south edge, saw 124 to 139 ps. The tree builder now puts a
+  buffer every 40 um along its level wires (``CTS_BUF_DISTANCE``).
+
 3.1.1 Gated subtrees
 ^^^^^^^^^^^^^^^^^^^^
 
@@ -161,6 +182,30 @@ after the tree works to a hold margin on top of the uncertainty. On the
 first routed pass the worst hold slack was +13.4 ps after the tree stage
 and +6.3 ps at sign-off, a drift of 7.1 ps. The hold margin is 10 ps, that
 drift and 2.9 ps more. It was 15 ps before.
+
+3.2.1 Hold delay cells off the long path
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Hold repair puts its delay cell where the short and the long path to an
+endpoint have merged, often on the register's D input, so the long path
+carries the delay too. F11's worst setup path, ``u_match.g_grant[2].grant_q[0]``
+to ``u_request.g_row[0].snapshot_row[2]`` (+7.0 ps at SS), ended in a
+107 ps ``HB4xp67`` on the snapshot register's D input. The short path that
+needed it starts at the row's own ``voq_class[4]`` register, a free-tree
+register clocked at 211.6 ps at FF, and reaches the snapshot register,
+whose gated subtree is clocked at 254.6 ps at FF, through two gates
+(``AO21``, ``AOI21``); with the cell's 46.8 ps at FF its hold slack is 49.2 ps, so
+without it about 2 ps against the 10 ps margin. 112 of F11's 200 worst setup endpoints carried a
+hold delay cell.
+
+After hold repair, the tree stage therefore takes the delay cell off D for
+each of the 200 worst setup endpoints at SS (``flow/hold_relocate.tcl``),
+reads the endpoint's worst hold path at FF again and, if it still misses,
+puts the same cell on the short branch only: in front of the first gate
+input after the path's startpoint, provided that input has the cell's delay
+and the setup margin to spare. This repeats for the next short path up to
+three times; otherwise the cell goes back on D. Hold repair runs again
+afterwards.
 
 4. Memories
 ===========
@@ -387,7 +432,7 @@ flip-flops share a leaf or a clock gate.
 ====================
 
 Every exception in the constraints is listed below with the reason that
-makes it safe. One covers paths between two registers of one clock, as
+makes it safe. None covers a path between two registers of one clock, as
 section 9.1 explains.
 
 ==========================================  ==============================================================
@@ -399,7 +444,8 @@ from ``rst_core_n`` and ``rst_ctl_n``       synchronizer. A hold miss there can 
                                             minimum reset length covers. The sign-off crossings check
                                             confirms that each pin reaches only that chain.
 Maximum delay 1,250 ps and no hold check    The request and acknowledge levels enter two-stage
-into the two synchronizer first stages      synchronizers of the receiving clock.
+into the two synchronizer first stages,     synchronizers of the receiving clock. Each exception names
+from the other clock only                   the sending clock (``-from [get_clocks ...]``).
 Maximum delay 1,250 ps and no hold check    The control side holds address, write flag and write data
 from the held control operands to           while the request is up, and the core samples them two
 ``clk_core``                                synchronizer stages after the request level.
@@ -414,24 +460,18 @@ Case analysis on ``scan_en``                0 in ``func`` and 1 in ``shift``, th
 9.1 Hold inside one clock
 -------------------------
 
-The hold exception into the two synchronizer first stages (``func.sdc`` and
-``shift.sdc``, "Request and acknowledge levels") names the first stages' D
-pins, so it also removes the hold check of the synchronous clear of those
-registers. The clear comes from the reset synchronizer of the same clock, so
-this path lies inside one clock. It is safe for the following reason.
-
-The clear input of a first stage changes only at the assertion and at the
-release of its domain's reset. A hold miss at either edge lets the first
-stage take the new value one cycle early. At assertion the stage is then
-cleared one cycle early, while the domain is held in reset for at least 48
-(core) or 4 (control) more cycles. At release the stage samples the other
-domain's level one cycle early. That level is asynchronous to this clock, so
-the synchronizer's output may follow it one cycle later or earlier in any
-case, and both sides of the handshake wait for the level itself, never for a
-count of cycles. No outcome of the control-port handshake therefore depends
-on that one cycle. The testbench's ``resets`` run resets each domain in each
-cycle of a control transfer and checks that no access is repeated or
-acknowledged twice.
+Until release 1.1 the hold exception into the two synchronizer first
+stages (``func.sdc`` and ``shift.sdc``, "Request and acknowledge levels")
+named only the first stages' D pins. It therefore also removed the hold
+check of the synchronous clear of those registers, which comes from the
+reset synchronizer of the same clock, and sign-off's exceptions check
+noted it as not proved. Each exception now names its sending clock: the
+request level from ``clk_ctl`` into ``u_regs.u_request_sync``, the
+acknowledge level from ``clk_core`` into ``u_ctl_port.u_acknowledge_sync``.
+The clear path keeps its hold check and is repaired like any other, and
+the exceptions cover only the crossings. The sign-off crossings check
+confirms that each first stage receives only the one level from the other
+clock.
 
 10. ECO revision
 ================
@@ -479,3 +519,93 @@ testbench (Arrowroot-SCH Verification, section 6.1) are one patch in
 ``build/eco/src`` and applies it there, so the frozen sources still build
 the base. The sign-off configuration ``arrowroot_sch_eco`` judges that copy
 against the base revision's limits.
+
+11. Spare cells
+===============
+
+The base revision carries spare cells so that a later functional change,
+such as the skip change of section 10 approved after the base layers are
+taped out, can go in as a metal-only revision. The spares serve an unknown
+change anywhere in the block, not only the skip change, so they lie on a
+regular grid over the whole standard-cell area, queue side and matcher
+alike. ``flow/spare_cells.tcl`` creates them; ``make spare-cells`` checks
+them.
+
+11.1 Mix and count
+------------------
+
+Every cluster holds the same 15 cells, all in the LVT flavour that the flow
+names first:
+
+======================  =====  ==================================================
+Cell                    Count  Use
+======================  =====  ==================================================
+``INVx1``               2      inversion, and the select inverter of a mux
+``NAND2x1``             2      any two-input function with an inverter
+``NOR2x1``              2
+``AND2x2``              1      enables and qualifying terms
+``OR2x2``               1
+``AOI21x1``             1      two-level terms in one cell
+``OAI21x1``             1
+``AO22x1``              1      2:1 multiplexer with ``INVx1`` (the library has
+                               no MUX2 cell)
+``BUFx2``               1      repeater for a longer rewired net
+``TIELOx1``             1      drives every spare input of the cluster
+``TIEHIx1``             1      a logic 1 for the change, output unloaded
+``SDFHx1``              1      spare flip-flop
+======================  =====  ==================================================
+
+A block of this kind keeps about 1% of its instances as spares. The routed
+base had 70,039 instances in run F11, so 1% is about 700 cells: 48 clusters
+of 15 give 720 cells with 72.1 um2 of cell area, 0.3% of the core. The skip
+change of section 10 needs two gates of the kind above, so one cluster
+within reach of ``u_match`` already covers it.
+
+Logic spares have every input on their cluster's ``TIELOx1`` net
+(``spare_c<column>_r<row>_lo``) and no load on their outputs. They and the
+tie cells are marked do-not-touch after their supplies are connected, so no
+repair removes, resizes or buffers them. Every spare is named
+``spare_c<column>_r<row>_<cell>_<n>``, ``..._tielo``, ``..._tiehi`` or
+``..._flop``, so that scripts and reports pick them out by the prefix
+``spare_``.
+
+11.2 Grid and reach
+-------------------
+
+The clusters lie on a 6 x 8 grid over the core (125.5 x 188.2 um), at a
+pitch of 20.9 x 23.5 um. A point of the core is at most 10.5 + 11.8 =
+22.3 um (Manhattan) from the centre of its grid cell. A grid point that
+falls on a register file, beside it within 2 um, or on a bus-stage region
+moves along its row to the nearest free place; the 18 points in the memory
+columns move 1.0 to 2.5 um. The check reads the placed database and fails
+where a register is more than 25 um from the nearest cluster's centre; on
+placement the largest distance was 22.2 um and the median 10.7 um (figures
+of the run record that built the base).
+
+25 um is enough at 1.25 ns. A change through the farthest cluster adds two
+25 um wires, to the spare and back, about 8.5 fF and 2.3 kohm of M2 and M3,
+so the spare gate and its wires add some 40 to 60 ps at SS. The two enables
+of the skip change had 94.1 and 142.9 ps of slack in run E2 with placed
+cells. A change on the matcher's critical paths, which keep tens of ps,
+needs a spare within a few um whatever the grid, and is not a metal-only
+change.
+
+11.3 Spare flip-flops
+---------------------
+
+Each cluster's ``SDFHx1`` is created after global placement and before the
+clock tree, with D on the cluster's TIELO net, CLK on ``clk_core`` and SE on
+``scan_en``, and is left free (the tree builder stops on a do-not-touch
+sink). The tree builder therefore makes the 48 spare flops sinks of the
+ungated ``clk_core`` tree, clustered and balanced within the slew limit like
+every other register. The stitching after global placement puts them in the
+eight ``clk_core`` chains, cut to equal lengths as the floorplan check
+requires, and the restitch by clock leaf and the hold repair after the tree
+treat them like the others.
+
+A later metal-only change uses a spare flop's D and QN in metal, with its
+clock and scan already correct; the function takes QN and an inverter where
+Q is needed, as for every flop of this library. A spare flop cannot serve a
+gated subtree or ``clk_ctl`` in metal: its clock pin is a sink of the
+ungated ``clk_core`` tree, and moving it behind a clock gate or to the
+control clock changes the frozen clock tree and its balance.

@@ -59,15 +59,26 @@ ECO_START ?= 6_final
 # The router reads the whole block again, so it gets the base route's cores
 ECO_ROUTE_CORES ?= $(ROUTE_CORES)
 
+# metal: the cones are built from the base's spare cells by rewiring, and
+# only metal and via layers change (eco/eco_metal.tcl). placed: release
+# 1.1's stage, which places new cells for the cones (eco/eco_route.tcl);
+# it still runs on the spare-cell base, but the sign-off configuration's
+# goals of no added cell then fail.
+ECO_METHOD ?= metal
+ECO_SCRIPT := $(if $(filter placed,$(ECO_METHOD)),eco/eco_route.tcl,eco/eco_metal.tcl)
+
+# Spare clusters, nearest first, whose setup slack the metal change compares
+ECO_CANDIDATES ?= 3
+
 eco-route: eco-synth finish
 	$(STAGE) eco-cones eco-netlist $(ECO_RESULTS)/eco_cones.txt \
 	  eco/eco_cones.tcl \
 	  -- $(ECO_LATER) run RUN_SCRIPT=$(CURDIR)/eco/eco_cones.tcl \
 	     RUN_LOG_NAME_STEM=eco_cones ECO_PINS="$(ECO_PINS)"
 	$(STAGE) eco-route finish $(ECO_RESULTS)/6_1_fill.odb \
-	  eco/eco_route.tcl $(ECO_RESULTS)/eco_cones.txt $(LATER_CONFIG)@Detailed\ route \
-	  -- $(ECO_LATER) NUM_CORES=$(ECO_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/eco/eco_route.tcl \
-	     RUN_LOG_NAME_STEM=eco_route ECO_START=$(ECO_START)
+	  $(ECO_SCRIPT) $(ECO_RESULTS)/eco_cones.txt $(LATER_CONFIG)@Detailed\ route \
+	  -- $(ECO_LATER) NUM_CORES=$(ECO_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT) \
+	     RUN_LOG_NAME_STEM=eco_route ECO_START=$(ECO_START) ECO_CANDIDATES=$(ECO_CANDIDATES)
 
 # The stock final report and GDS merge, as the base's finish runs them
 eco: eco-route

@@ -18,12 +18,12 @@ CHECK_OPENROAD := openroad -no_init -no_splash -exit
 
 .PHONY: checks checks-fail fourstate fourstate-fails scan-shift scan-shift-fails \
         slvt-share slvt-share-fails bus-stages bus-stages-fails \
-        clock-tree clock-tree-fails
+        clock-tree clock-tree-fails spare-cells spare-cells-fails
 
-checks: fourstate scan-shift slvt-share bus-stages clock-tree
+checks: fourstate scan-shift slvt-share bus-stages clock-tree spare-cells
 
 checks-fail: fourstate-fails scan-shift-fails slvt-share-fails bus-stages-fails \
-             clock-tree-fails
+             clock-tree-fails spare-cells-fails
 
 # ----------------------------------------------------------------------------
 # Four-state reset simulation
@@ -108,6 +108,30 @@ bus-stages-fails: $(DATABASE_PREREQUISITE)
 	fi
 	grep -q '^FAIL stage 1 lies at 0\.9' $(CHECKS_DIR)/bus_moved.log
 	@echo "bus-stages-fails: the bypassed and the moved stage were rejected as expected"
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The grid, mix and masters are the flow's settings in flow/config.mk
+SPARE_SETTINGS = $(shell sed -e ':a' -e '/\\$$/N; s/\\\n//; ta' flow/config.mk | \
+                   sed -n 's/^export \(SPARE_[A-Z_]*\) *= *\(.*\)$$/\1="\2"/p')
+SPARE_REACH ?= 25
+
+spare-cells: $(DATABASE_PREREQUISITE)
+	$(SPARE_SETTINGS) SPARE_REACH=$(SPARE_REACH) CHECK_DATABASE=$(CHECKS_DATABASE) \
+	  $(CHECK_OPENROAD) scripts/spare_cells.tcl
+
+# The check must reject the database with one spare NAND2 driving a scan link
+spare-cells-fails: $(DATABASE_PREREQUISITE)
+	mkdir -p $(CHECKS_DIR)
+	if $(SPARE_SETTINGS) SPARE_REACH=$(SPARE_REACH) CHECK_DATABASE=$(CHECKS_DATABASE) \
+	     CHECK_EDIT=tests/cases/spare_output_loaded.tcl \
+	     $(CHECK_OPENROAD) scripts/spare_cells.tcl | tee $(CHECKS_DIR)/spare_cells_bad.log; then \
+	  echo "spare-cells-fails: the loaded spare passed"; exit 1; \
+	fi
+	grep -q '^FAIL spare_c3_r4_nand2x1_0/Y drives ' $(CHECKS_DIR)/spare_cells_bad.log
+	@echo "spare-cells-fails: the loaded spare output was rejected as expected"
 
 # ----------------------------------------------------------------------------
 # Clock tree

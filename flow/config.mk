@@ -71,10 +71,22 @@ export MACRO_ROWS_HALO_Y      = 0.54
 # Placement
 # ----------------------------------------------------------------------------
 
-export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/post_global_place.tcl
 export SCAN_CHAIN_DIR         = $(WORK_HOME)/scan
 export SCAN_PORT_BUFFER       = BUFx2_ASAP7_75t_L
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/connect_supplies.tcl
+
+# Spare cells (Design Plan, section 11): 48 clusters of 15 cells on a
+# 6 x 8 grid over the core, 720 cells, about 1% of the block's instances
+export SPARE_COLUMNS          = 6
+export SPARE_ROWS             = 8
+export SPARE_MIX              = INVx1_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 \
+                                AND2x2_ASAP7_75t_L 1 OR2x2_ASAP7_75t_L 1 AOI21x1_ASAP7_75t_L 1 \
+                                OAI21x1_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 1 BUFx2_ASAP7_75t_L 1
+export SPARE_TIELO            = TIELOx1_ASAP7_75t_L
+export SPARE_TIEHI            = TIEHIx1_ASAP7_75t_L
+export SPARE_FLOP             = SDFHx1_ASAP7_75t_L
+export SPARE_CLEARANCE        = 2
 
 export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1

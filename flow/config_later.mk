@@ -18,6 +18,16 @@ export CTS_CLUSTER_SIZE       = 20
 export CTS_CLUSTER_DIAMETER   = 20
 export SRAM_CLOCK_BUFFER      = BUFx12_ASAP7_75t_L
 
+# Level nets of the tree get a buffer every 40 um of wire. In run F11 one
+# BUFx12 drove the south half of the gate tree's first level, 13 leaf
+# buffers and four clock gates over 59 fF of wire, and its far pins saw
+# 124 to 139 ps of slew at TT.
+export CTS_BUF_DISTANCE       = 40
+
+# A leaf's registers lie within this many um (Manhattan) of their leaf
+# buffer, or the leaf is split (cts_repair.tcl)
+export CTS_LEAF_REACH         = 20
+
 # Balance of the gated subtrees after the tree (cts_balance.tcl): chains of
 # BUFx4 (about 29 ps each at SS) set each group of registers within 15 ps
 # of the target, half a chain buffer; a late gate may move to a point of
@@ -47,6 +57,10 @@ export SCAN_TREE_DIR          = $(WORK_HOME)/scan_tree
 # Clocking and resets).
 export SETUP_SLACK_MARGIN     = 30
 export HOLD_SLACK_MARGIN      = 10
+
+# Hold delay cells on D of this many worst setup endpoints move to the
+# short branch (hold_relocate.tcl)
+export HOLD_RELOCATE_ENDPOINTS = 200
 
 # Delay cells that hold repair after the tree may use (cts_repair.tcl)
 export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* \

@@ -118,6 +118,110 @@ foreach net [$block getNets] {
 puts "Leaf buffers moved to their registers: $leaves_moved"
 
 # ----------------------------------------------------------------------------
+# Leaf buffers over spread registers
+# ----------------------------------------------------------------------------
+
+# A leaf whose registers lie far apart gives its farthest clock pin a long
+# branch. In run F11 the worst clock pin at TT (58.0 ps against 60) was
+# g_lane[1].u_depart.dep_desc[35] on the departure descriptor's leaf
+# clknet_2_1__leaf_g_lane[1].u_depart.desc_clk: one BUFx8 at x = 69 um fed
+# eight registers from x = 42 to 124 um, 20 fF of wire, the farthest pin
+# 55 um away. The tree builder keeps a gated subtree's few registers in one
+# cluster however far apart they are. Such a leaf is split: its registers
+# are halved along the longer side of their box until each part lies within
+# CTS_LEAF_REACH of its centre, and each further part gets a buffer of the
+# leaf's master, fed from the leaf's input and placed at the part's centre.
+# The balance below sets the arrivals again.
+proc leaf_parts {entries reach} {
+  set sum_x 0
+  set sum_y 0
+  foreach entry $entries {
+    incr sum_x [lindex $entry 1]
+    incr sum_y [lindex $entry 2]
+  }
+  set cx [expr {$sum_x / [llength $entries]}]
+  set cy [expr {$sum_y / [llength $entries]}]
+  set far 0
+  set x0 ""
+  foreach entry $entries {
+    lassign $entry iterm x y
+    set far [expr {max($far, abs($x - $cx) + abs($y - $cy))}]
+    if {$x0 eq ""} { lassign [list $x $x $y $y] x0 x1 y0 y1 }
+    set x0 [expr {min($x0, $x)}]
+    set x1 [expr {max($x1, $x)}]
+    set y0 [expr {min($y0, $y)}]
+    set y1 [expr {max($y1, $y)}]
+  }
+  if {$far <= $reach || [llength $entries] < 2} {
+    return [list [list $cx $cy $entries]]
+  }
+  set index [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
+  set sorted [lsort -integer -index $index $entries]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [leaf_parts [lrange $sorted 0 [expr {$half - 1}]] $reach] \
+                 [leaf_parts [lrange $sorted $half end] $reach]]
+}
+
+set leaf_reach [expr {round($::env(CTS_LEAF_REACH) * $dbu)}]
+set leaves_split 0
+set split_buffers 0
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set leaf [$driver getInst]
+  if {![string match BUF* [[$leaf getMaster] getName]]} continue
+  set entries {}
+  set only_registers 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    set master [$load getMaster]
+    if {[string match clkload* [$load getName]]} continue
+    if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      set box [$iterm getBBox]
+      lappend entries [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] \
+                                   [expr {([$box yMin] + [$box yMax]) / 2}]]
+    } else {
+      set only_registers 0
+    }
+  }
+  if {!$only_registers || [llength $entries] < 2} continue
+  set parts [leaf_parts $entries $leaf_reach]
+  if {[llength $parts] < 2} continue
+  set input [[$leaf findITerm A] getNet]
+  set leaf_master [$leaf getMaster]
+  set width [$leaf_master getWidth]
+  set height [$leaf_master getHeight]
+  set first 1
+  foreach part $parts {
+    lassign $part cx cy members
+    if {$first} {
+      $leaf setLocation [expr {$cx - $width / 2}] [expr {$cy - $height / 2}]
+      $leaf setPlacementStatus PLACED
+      set first 0
+      continue
+    }
+    incr split_buffers
+    set buffer [odb::dbInst_create $block $leaf_master clkbuf_split_$split_buffers]
+    set part_net [odb::dbNet_create $block clknet_split_$split_buffers]
+    $part_net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $part_net
+    foreach entry $members {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $part_net
+    }
+    $buffer setLocation [expr {$cx - $width / 2}] [expr {$cy - $height / 2}]
+    $buffer setPlacementStatus PLACED
+  }
+  puts [format "Leaf %s split in %d parts for %d registers" [$leaf getName] [llength $parts] [llength $entries]]
+  incr leaves_split
+}
+puts "Leaf buffers split: $leaves_split, with $split_buffers buffers added"
+
+# ----------------------------------------------------------------------------
 # Leaf buffers of the register tree
 # ----------------------------------------------------------------------------
 
@@ -290,6 +394,13 @@ if {[env_var_exists_and_non_empty HOLD_DELAY_CELLS]} {
 }
 
 repair_timing_helper
+
+# Hold delay cells off the D inputs of setup-critical endpoints
+# (hold_relocate.tcl), then hold repair again for what is left
+source $::env(PROJECT_ROOT)/flow/hold_relocate.tcl
+hold_relocate::run $::env(HOLD_RELOCATE_ENDPOINTS) $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Buffers of the bus inputs away from the west bus pins
 source $::env(PROJECT_ROOT)/flow/spread_bus_holds.tcl

@@ -19,7 +19,8 @@ view.max_hier()
 layout = view.cellview(0).layout()
 top = view.cellview(0).cell
 
-# Registers by unit, other cells grey, then macros and regions on top
+# Registers by unit, other cells grey, then macros and regions, and the
+# spare cells on top
 styles = [
     ("other",   1000, 0xd0d0d0, True),
     ("queue",   1001, 0x1f77b4, True),
@@ -30,6 +31,7 @@ styles = [
     ("bus",     1006, 0xff7f0e, True),
     ("macro",   1007, 0x404040, False),
     ("region",  1008, 0x000000, False),
+    ("spare",   1009, 0x00c8d8, True),
 ]
 layer_of = {}
 for name, number, colour, filled in styles:

@@ -14,8 +14,9 @@ proc box_line {out class box dbu} {
     [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
 }
 
-# Units by instance name
+# Units by instance name; spare cells first, in their own colour
 set classes {
+  spare_*          spare
   u_match.*        matcher
   u_request.*      request
   *u_qtable.*      queue

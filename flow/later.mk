@@ -13,6 +13,7 @@ VIEWS_DIR ?= build/views
 VIEWS_WORK := $(abspath $(VIEWS_DIR))
 
 CTS_HOOKS := flow/cts_wire_rc.tcl flow/cts_prepare.tcl flow/cts_repair.tcl flow/cts_balance.tcl \
+             flow/hold_relocate.tcl \
              flow/scan_restitch.tcl flow/spread_bus_holds.tcl
 
 .PHONY: cts global-route route route-repair finish gds views

@@ -54,6 +54,8 @@ step slvt_share_fails make slvt-share-fails CHECKS_DATABASE="$placed"
 step bus_stages make bus-stages CHECKS_DATABASE="$placed"
 step bus_stages_fails make bus-stages-fails CHECKS_DATABASE="$placed"
 step scan_shift make scan-shift PLACED_DATABASE="$placed"
+step spare_cells make spare-cells CHECKS_DATABASE="$placed"
+step spare_cells_fails make spare-cells-fails CHECKS_DATABASE="$placed"
 
 wait "$function_pid"
 report function $?

@@ -99,16 +99,30 @@ reason = "held by the core from before the acknowledge rises until the request f
 # Physical ECO
 # ----------------------------------------------------------------------------
 
-# The ECO adds the new enable gates and nothing else. No cell of the base
-# moves or is removed (placement, which holds the macros too), and no
-# flip-flop is added, so nothing is listed under except.
+# The ECO is a metal-only change on the spare-cell base (eco/eco_metal.tcl):
+# the new enable gates are spare cells of the base, rewired in metal and
+# vias. The base layers keep every cell, fill included, in its place, and
+# the clock tree, ports, pins and outline are unchanged. layers is left out:
+# a listed layer must keep every wire, and the ECO's detailed route moves
+# neighbouring nets' wires too.
 [frozen]
 start = "$base/6_final.odb"
-keep  = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+keep  = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 
-# The SLVT share is checked by the project's slvt-share on the ECO database,
-# because the command reports no threshold mix.
+# No cell is added, resized or moved. The SLVT share is checked by the
+# project's slvt-share on the ECO database, because the command reports no
+# threshold mix.
 [[goal]]
-figure = "eco_instances"
-value  = "cells_added + cells_resized + cells_moved"
-max    = 300
+figure = "cells_added"
+value  = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+value  = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+value  = "cells_moved"
+max    = 0
