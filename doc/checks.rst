@@ -42,12 +42,13 @@ Target             Script                                  Input                
 ``slvt-share``     ``scripts/slvt_share.tcl``              final or placed database        2 s
 ``bus-stages``     ``scripts/bus_stages.tcl``              final or placed database        2 s
 ``clock-tree``     ``scripts/clock_tree.tcl``              final database and its SPEF     3 min
+``spare-cells``    ``scripts/spare_cells.tcl``             final or placed database        10 s
 =================  ======================================  ==============================  ========
 
-``make checks`` runs all five. Every target has a companion ending in
+``make checks`` runs all six. Every target has a companion ending in
 ``-fails`` that runs the script on a bad input from ``tests/cases/`` and
 passes only if the script fails with the expected message. ``make
-checks-fail`` runs all five companions.
+checks-fail`` runs all six companions.
 
 The database is ``6_final.odb`` of the flow when it exists, else
 ``3_place.odb`` (``CHECKS_DATABASE`` overrides it). ``make place`` runs first
@@ -313,3 +314,30 @@ front of the driver of the ``rclk`` pin of the first SRAM by name. The new
 nets have no parasitics. ``make clock-tree-fails`` times ``func`` at SS and FF
 and expects a skew failure at both corners with that ``rclk`` pin as the
 latest sink.
+
+7. Spare cells
+==============
+
+``make spare-cells`` (``scripts/spare_cells.tcl``) reads a placed or final
+database of the base revision and checks the spare cells against the
+Design Plan, section 11, with the grid, mix and masters of the flow's
+settings (``SPARE_*`` in ``flow/config.mk``):
+
+* ``SPARE_COLUMNS`` x ``SPARE_ROWS`` clusters named ``spare_c<column>_r<row>_``,
+  each with exactly the mix of logic spares, one TIELO, one TIEHI and one
+  spare flip-flop, every cell placed;
+* every logic spare input and each flip-flop's D on the cluster's TIELO net,
+  and no load on a logic spare's output;
+* each spare flip-flop's ``CLK`` reaching the ``clk_core`` port through
+  buffers only (the ungated tree), ``SE`` reaching ``scan_en``, and ``SI``
+  and ``QN`` joined to other pins (a chain);
+* every register of the design within ``SPARE_REACH`` (25 um, Manhattan) of
+  a cluster's centre, the mean place of its cells.
+
+It prints a ``REACH`` line with the largest and median distance and a
+``SPARES`` line with the cell count and area. A used spare fails the check,
+so it is not run on the ECO revision. The bad input
+``tests/cases/spare_output_loaded.tcl`` joins the output of
+``spare_c3_r4_nand2x1_0`` to its cluster's scan link; ``make
+spare-cells-fails`` expects the check to name that output. CI runs both on
+the globally placed database.

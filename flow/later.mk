@@ -16,7 +16,7 @@ CTS_HOOKS := flow/cts_wire_rc.tcl flow/cts_prepare.tcl flow/cts_repair.tcl flow/
              flow/hold_relocate.tcl \
              flow/scan_restitch.tcl flow/spread_bus_holds.tcl
 
-.PHONY: cts global-route route route-repair finish gds views
+.PHONY: cts global-route route route-repair route-fix finish gds views
 
 cts: place
 	$(STAGE) cts place $(FLOW_RESULTS)/4_cts.odb \
@@ -49,8 +49,18 @@ route-repair: route
 	  -- $(LATER) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl \
 	     RUN_LOG_NAME_STEM=5_4_route_repair
 
-finish: route-repair
-	$(STAGE) finish route-repair $(FLOW_RESULTS)/6_final.odb \
+# The last violations of the repaired route, fixed by ECO on the routed
+# database (flow/route_fix.tcl). It rewrites 5_route only where something
+# is violated, so a second run on its own result changes nothing.
+route-fix: route-repair
+	$(STAGE) route-fix route-repair $(FLOW_RESULTS)/5_route.odb \
+	  flow/route_fix.tcl flow/hold_relocate.tcl flow/route_extract.tcl \
+	  $(LATER_CONFIG)@Clock\ tree $(LATER_CONFIG)@Detailed\ route \
+	  -- $(LATER) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/route_fix.tcl \
+	     RUN_LOG_NAME_STEM=5_5_route_fix
+
+finish: route-fix
+	$(STAGE) finish route-fix $(FLOW_RESULTS)/6_final.odb \
 	  flow/final_layer_rc.tcl flow/final_corners.tcl $(LATER_CONFIG)@Finish \
 	  -- $(LATER) do-finish
 
