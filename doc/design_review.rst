@@ -180,3 +180,67 @@ the testbench runs (``+test=NAME``).
      - Planned size corrected to about 64,000 synthesized instances. No
        logic was cut or added.
      - ``runs/synthesis_count.rst``
+   * - P1
+     - Release 1.1 review: the base has no spare cells, so the skip change,
+       if approved after the base layers are taped out, and any later
+       change need new base layers.
+     - high
+     - 48 clusters of 15 spare cells on a 6 x 8 grid over the core (720
+       cells, 72.1 um2), logic spares tied low and unloaded, one spare scan
+       flip-flop per cluster on the ungated ``clk_core`` tree and in the
+       chains (plan, section 11).
+     - ``make spare-cells`` (CI and run F13: largest register distance
+       22.1 um against 25 um)
+   * - P2
+     - Release 1.1 review: F11's worst setup path (grant to request
+       snapshot, +7.0 ps at SS) ends in a 107 ps ``HB4xp67`` on the snapshot
+       register's D input, put there for the two-gate hold path from the
+       row's ``voq_class[4]`` register (free tree, 211.6 ps at FF) into the
+       later snapshot subtree (254.6 ps at FF). 112 of the 200 worst setup
+       endpoints carried a hold delay cell.
+     - high
+     - After the tree stage's hold repair, a delay cell on D of one of the
+       200 worst setup endpoints moves to the short branch (plan, section
+       3.2.1): 24 moved in F13. Open: the repair stage's hold repair on the
+       routed wires put 18 such cells back, and F13's worst setup path
+       ends in one of them.
+     - Run F13: 18 of the 200 worst setup endpoints at sign-off
+       carry a hold delay cell, setup +3.8 ps
+   * - P3
+     - Release 1.1 review: rebuilds of the same inputs landed at setup
+       +5.7 (F10), +7.0 (F11), +9.3 (F12) and +5.1 ps (a clean checkout on
+       another machine), because the detailed route does not repeat.
+     - medium
+     - Margin from P2's cause, not from a tighter flow uncertainty. Open:
+       F13 gained 18 ps of routed setup before repair (+2.7 against
+       -15.5 ps in F11) and lost it to P2's remaining cells.
+     - Run F13: setup +3.8 ps at sign-off
+   * - P4
+     - Release 1.1 review: clock-pin slew at TT 58.0 of 60 ps, on
+       ``g_lane[1].u_depart.dep_desc[35]``, whose leaf's ``BUFx8`` fed eight
+       registers spread over 82 um, the far pin 55 um away.
+     - medium
+     - Leaves whose registers lie more than 20 um from their centre are
+       split (plan, section 3.1); 59 leaves in F13.
+     - Run F13: clock-pin slew at TT 39.9 ps; the spare flip-flops'
+       leaves at most 37.3 ps
+   * - P5
+     - Release 1.1 review: 139 to 140 ps of slew at TT (158 ps at SS) at
+       ``u_bus_stage1.u_data_gate.u_icg/CLK``. One ``BUFx12`` drove the south
+       half of the gate tree's first level, 13 leaf buffers and four clock
+       gates over 59 fF of wire.
+     - low
+     - The tree builder puts a buffer every 40 um along its wires
+       (``CTS_BUF_DISTANCE``, plan, section 3.1).
+     - Run F13: worst clock-gate input 67.9 ps at TT (pointer gate). Open:
+       the worst tree pin is now a leaf buffer's input in the matcher
+       stage gate's subtree, 132.3 ps at TT (``make clock-tree``)
+   * - P6
+     - Release 1.1 review: the hold false paths into the synchronizer first
+       stages (``func.sdc`` and ``shift.sdc``) named only the D pins, so they
+       also covered the same-clock synchronous clear, and sign-off noted
+       them as not proved.
+     - medium
+     - Each exception names its sending clock (``-from [get_clocks ...]``);
+       the clear keeps its hold check (plan, section 9.1).
+     - Run F13: sign-off exceptions check passes with no note (F11: not proved at func.sdc:124 and shift.sdc:111)

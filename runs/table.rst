@@ -51,6 +51,12 @@ is counted only once a run is routed.
    F12  sign-off     +9.3      0         +9.6      0         0         0       23,617    9,529
    E3   ECO route    +9.3      0         +9.7      0         0         0       23,617    --
    E3   sign-off     +9.3      0         +9.7      0         0         0       23,617    9,529
+   F13  tree stage   +46.4     0         +8.9      0         --        --      23,617    --
+   F13  global rte   +45.2     0         +10.0     0         0         --      23,617    --
+   F13  detail rte   +2.7      --        +1.4      --        0         0       23,617    --
+   F13  repair       +3.4      0         -8.4      --        0         0       23,617    --
+   F13  route-fix    +3.8      0         +9.7      0         0         0       23,617    --
+   F13  sign-off     +3.8      0         +9.7      0         0         0       23,617    9,555
    ===  ===========  ========  ========  ========  ========  ========  ======  ========  =========
 
 P2 and P3 were rebuilt on RTL edits of ``sch_request`` and
@@ -146,3 +152,17 @@ SIGNOFF PASS. Its DRC figure is the deck's, which passed. E3 is the ECO
 stage on F12's final database in the same command: its ECO-route row is the
 stage's own reading, and its sign-off row is ``signoff run`` with
 ``--record``, SIGNOFF PASS.
+
+F13 is the base revision with spare cells (record Eighth pass), built in
+the work area by ``make global-place``, ``cts``, ``global-route``,
+``route`` and ``gds`` at commits ``ebc90f1`` and ``ee45842``; every stage
+ran again. Its tree-stage row is the stage's own reading after repair with
+placement parasitics, and its global-route row the flow's report. The
+detail-route, repair and route-fix rows are the repair and route-fix
+stages' own readings with parasitics extracted in a session of their own;
+the repair row's hold figure is one scan link, which the route-fix stage
+repaired. Their DRC figures are the router's marker counts after their
+last pass. The sign-off row is ``make signoff-checks`` and ``signoff run``
+with ``--record`` on its final database at commit ``0fb9559``: SIGNOFF
+PASS, recorded in ``runs/signoff.csv``; its DRC figure is the deck's,
+which passed.
