@@ -173,6 +173,7 @@ exceptions at ``func.sdc:124`` and ``shift.sdc:111``.
    Placed cells (SLVT share)           70,039 (8.04%)          70,228 (8.00%)
    Spare cells                         none                    720 in 48 clusters
    Cell area                           9,526.6 um2             9,554.9 um2
+   Cell area over core area            40.3%                   40.5%
    Wire length                         761,309 um              765,810 um
    Static IR drop, VDD and VSS         0.87%, 0.95%            0.97%, 0.88%
    Power (workload, TT)                96.0 mW                 96.3 mW
