@@ -269,8 +269,40 @@ A dry run (``ECO_DRY_RUN=1``) on F13's tree-stage database chose
 pointer-enable setup slack on placement estimates was lower (221.8 and
 304.6 ps against 396.5 ps), with 0 cells added, removed, resized or moved.
 
-The ECO has not yet run on F13's routed database: no E4 database, sign-off
-or release 1.2 exists.
+Run E4 is ``make eco-route`` on F13's final database in the work area at
+commit ``fa6ff9c`` (the stage of ``ebc90f1``). It chose the same cluster,
+with the same ranking and slack estimates as the dry run, and reported:
+
+.. code-block:: text
+
+   cell   eco_cell_1     AO21x1_ASAP7_75t_R     from _111801_   as spare_c3_r1_aoi21x1_0 + spare_c3_r1_invx1_0
+   cell   eco_cell_2     INVx1_ASAP7_75t_L      from _072079_   as spare_c3_r1_invx1_1
+   leaf   eco_net_2      u_match.skip$_SDFF_PN0_/QN on net net10349, 42.8 um from the cluster
+   leaf   eco_net_4      u_slot.slot_end$_SDFF_PN1_/QN on net net10179, 63.4 um from the cluster
+   leaf   eco_net_5      u_reset_core.stage2$_DFF_P_/QN on net net10262, 5.6 um from the cluster
+   nets routed again for a pin at a cell line: 31
+   nets with an antenna violation after the route: 0
+   slack (ps)                                               setup at SS          hold at FF
+                                                       before     after    before     after
+   u_match.u_pointer_gate.u_icg/ENA                     120.3     352.1     435.6     315.9
+   u_match.u_configuration_gate.u_icg/ENA               300.8     402.3     340.3     286.4
+   worst of the block                                     3.8       3.8       9.7       9.7
+   spare cells used                      3
+   cells added                           0
+   cells removed                         0
+   cells resized                         0
+   cells moved                           0
+   nets unrouted for the ECO             6
+   nets with changed wires              97
+
+Its detailed route ended with 0 markers after five passes (473, 215, 203,
+4 and 0) in 32 minutes with a 30.7 GB peak. The slacks are the stage's own
+readings with parasitics extracted before (F13's final SPEF) and after the
+change; E2 read 94.1 and 142.9 ps of setup on the two enables with placed
+cells. The old enable drivers keep other loads, so no cell is left
+unloaded. E4's finish stage, GDS, own checks and sign-off (with
+``base_layers`` kept) have not run, so there is no E4 verdict and no
+release 1.2.
 
 6. Not done
 ===========
@@ -278,8 +310,8 @@ or release 1.2 exists.
 * The repair stage's hold delay cells on setup-critical D inputs (4.1).
   The next step is hold repair within the setup margin in the repair stage
   and the move before its incremental global route.
-* The metal-only ECO on F13's final database (run E4), its sign-off with
-  ``base_layers`` kept, the hand-off views, one ``make signoff`` from a
-  clean checkout for both revisions, and release 1.2.
+* E4's finish stage, GDS, own checks and sign-off with ``base_layers``
+  kept, the hand-off views, one ``make signoff`` from a clean checkout for
+  both revisions, and release 1.2.
 * The ``route-fix`` stage's detailed route rereads the whole block: 40 min
   for 10 cells.

@@ -57,6 +57,7 @@ is counted only once a run is routed.
    F13  repair       +3.4      0         -8.4      --        0         0       23,617    --
    F13  route-fix    +3.8      0         +9.7      0         0         0       23,617    --
    F13  sign-off     +3.8      0         +9.7      0         0         0       23,617    9,555
+   E4   ECO route    +3.8      0         +9.7      0         0         0       23,617    --
    ===  ===========  ========  ========  ========  ========  ========  ======  ========  =========
 
 P2 and P3 were rebuilt on RTL edits of ``sch_request`` and
@@ -166,3 +167,10 @@ last pass. The sign-off row is ``make signoff-checks`` and ``signoff run``
 with ``--record`` on its final database at commit ``0fb9559``: SIGNOFF
 PASS, recorded in ``runs/signoff.csv``; its DRC figure is the deck's,
 which passed.
+
+E4 is the metal-only ECO stage (``eco/eco_metal.tcl``) on F13's final
+database, ``make eco-route`` at commit ``fa6ff9c`` (record Eighth pass,
+section 5): three spare cells rewired, no cell added, removed, resized or
+moved. Its row is the stage's own reading after its detailed route, with
+parasitics extracted in a session of their own; its DRC figure is the
+router's marker count. Its finish, GDS and sign-off have not run.

@@ -49,10 +49,14 @@ gated subtree or `clk_ctl` in metal.
 The ECO revision on this base is to be a metal-only change built from
 spare cells (`eco/eco_metal.tcl`, `ECO_METHOD = metal`, which `make
 signoff` runs), signed off with `base_layers` kept and goals of 0 cells
-added, resized and moved. It has run only as a dry run on F13's tree-stage
-database (three spare cells of cluster `spare_c3_r1`, nothing added or
-moved); it has not run on F13's routed database, so there is no E4
-database or sign-off. Release 1.1's placed ECO stage (`ECO_METHOD =
+added, resized and moved. On F13's final database (run E4, `make
+eco-route`) it built the skip cones from three spare cells of cluster
+`spare_c3_r1` (an `AOI21x1` and two `INVx1`), with 0 cells added,
+removed, resized or moved; its route ended with 0 markers and changed the
+wires of 97 nets, and the stage read +352.1 and +402.3 ps of setup on the
+pointer and configuration enables and +3.8 / +9.7 ps for the block (record
+Eighth pass, section 5). E4's finish, GDS, own checks and sign-off have not
+run, so there is no E4 verdict. Release 1.1's placed ECO stage (`ECO_METHOD =
 placed`) has not been run on the new base; it adds two cells, so it would
 fail the configuration's goals of no added cell.
 
@@ -121,8 +125,8 @@ Nothing is in `signoff/pending`. Open and weak points:
   `u_request.g_row[26].snapshot_row[19]`); the next endpoints are at
   +17.5 ps. Moving them on the routed database stopped the incremental
   global route (GRT-0703). F11 had 112 such cells among the 200 worst.
-* The metal-only ECO revision on F13, its sign-off, the hand-off views of
-  F13, one `make signoff` from a clean checkout and release 1.2 are not
+* E4's finish, GDS, own checks and sign-off, the hand-off views of F13
+  and E4, one `make signoff` from a clean checkout and release 1.2 are not
   done.
 * The detailed route does not repeat from run to run, even on one machine
   with the same inputs, tool version and 12 threads (F11 and F12), so each
