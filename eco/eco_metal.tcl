@@ -15,6 +15,10 @@
 # Settings (environment):
 #   ECO_START           base database among the base's results
 #   ECO_CANDIDATES      clusters, nearest first, whose slack is compared
+#   ECO_SLEW_LIMIT_PS   the highest slew at SS, on placement estimates, that
+#                       a candidate may give a changed net's pin (default 256
+#                       ps, 80% of the Liberty limit of 320 ps, since the
+#                       routed wire adds to the estimate)
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design ../base/$::env(ECO_START).odb ../base/$::env(ECO_START).sdc
@@ -87,6 +91,19 @@ set ::builds {
   AO22  {{AO22}}
 }
 
+# A cone cell that drives a changed pin sees the long wire to it; its build
+# is tried first with the cluster's BUFx2 behind it, since an x1 spare
+# output gave 342 ps of slew at SS over such a wire (run E4)
+set ::drivers {}
+foreach net $nets {
+  lassign $net name kind object pin
+  if {$kind ne "cell"} continue
+  foreach load $loads {
+    if {[lindex $load 2] eq $name} { lappend ::drivers $object }
+  }
+}
+set ::drivers [lsort -unique $::drivers]
+
 proc eco_function {master_name} {
   if {![regexp {^([A-Z]+[0-9]*)(x|xp|f)} $master_name -> function]} {
     error "eco_metal.tcl: no function in master $master_name"
@@ -116,7 +133,7 @@ if {![dict size $clusters]} {
 
 # Kinds that the cones need, cell by cell: the first build whose kinds a
 # cluster has free
-proc eco_assign {cluster_spares} {
+proc eco_assign {cluster_spares buffered} {
   set taken {}
   set assignment {}
   foreach cell $::cells {
@@ -126,7 +143,11 @@ proc eco_assign {cluster_spares} {
       error "eco_metal.tcl: no spare build for a $master_name ($name)"
     }
     set chosen ""
-    foreach build [dict get $::builds $function] {
+    set builds [dict get $::builds $function]
+    if {$buffered && [lsearch -exact $::drivers $name] >= 0} {
+      set builds [concat [lmap build $builds { concat $build BUF }] $builds]
+    }
+    foreach build $builds {
       set picks {}
       set used $taken
       foreach kind $build {
@@ -359,7 +380,8 @@ proc eco_apply {cluster assignment} {
     lappend lines [format "load   %-14s %s/%s from net %s" $name $inst_name $pin [[$iterm getNet] getName]]
     eco_connect $iterm [dict get $cone_net $name]
   }
-  return [list [lsort -unique $changed] $lines $insts]
+  set cone_nets [lsort -unique [concat [dict values $cone_net] [lmap net $::made_nets { set net }]]]
+  return [list [lsort -unique $changed] $lines $insts $cone_nets]
 }
 
 # ----------------------------------------------------------------------------
@@ -395,6 +417,20 @@ proc eco_pin_slacks {} {
   return $slacks
 }
 
+# Worst slew at SS over every pin of the given nets, in ps
+proc eco_net_slew {nets} {
+  set worst 0.0
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq ""} continue
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $worst} { set worst $slew }
+    }
+  }
+  return $worst
+}
+
 # Before: the base's own final extraction
 # A dry run (ECO_DRY_RUN=1) stops after the rewiring, before any routing,
 # and may start from an unrouted database with placement estimates.
@@ -408,6 +444,10 @@ if {[file exists $spef]} {
   error "eco_metal.tcl: no parasitics $spef beside the start database"
 }
 set slack_before [eco_pin_slacks]
+set slew_before {}
+foreach pin $load_pins {
+  dict set slew_before $pin [get_property [get_pins $pin] slew_max]
+}
 foreach delay {max min} {
   dict set slack_before block $delay [eco_slack $delay]
 }
@@ -431,8 +471,9 @@ foreach net $nets {
   }
 }
 set ranked {}
+set ranked {}
 dict for {cluster spares} $clusters {
-  set assignment [eco_assign $spares]
+  set assignment [eco_assign $spares 1]
   if {$assignment eq ""} continue
   set insts {}
   dict for {name picks} $assignment { lappend insts {*}$picks }
@@ -448,29 +489,48 @@ if {![llength $ranked]} {
   error "eco_metal.tcl: no spare cluster can build the cones"
 }
 set ranked [lrange [lsort -integer -index 0 $ranked] 0 [expr {$::env(ECO_CANDIDATES) - 1}]]
-
-# Each candidate is built in turn and timed on placement estimates, which
-# suit a comparison; the worst setup slack of the changed pins decides
-eco_report [format "%-14s %12s %14s  %s" cluster "distance_um" "setup_ps" "spares"]
-set best ""
+# Each cluster is tried with its buffered builds and, where they differ,
+# without the buffer
+set trials {}
 foreach candidate $ranked {
   lassign $candidate cost cluster assignment
-  eco_apply $cluster $assignment
+  lappend trials $candidate
+  set plain [eco_assign [dict get $clusters $cluster] 0]
+  if {$plain ne $assignment} {
+    lappend trials [list $cost $cluster $plain]
+  }
+}
+
+# Each candidate is built in turn and timed on placement estimates, which
+# suit a comparison. A candidate whose changed nets see more slew at SS than
+# ECO_SLEW_LIMIT_PS is set aside; of the others, the worst setup slack of
+# the changed pins decides.
+set slew_limit [expr {[info exists ::env(ECO_SLEW_LIMIT_PS)] ? $::env(ECO_SLEW_LIMIT_PS) : 256}]
+eco_report [format "%-14s %12s %10s %10s  %s" cluster "distance_um" "setup_ps" "slew_ps" "spares"]
+set best ""
+foreach candidate $trials {
+  lassign $candidate cost cluster assignment
+  set applied [eco_apply $cluster $assignment]
   estimate_parasitics -placement
   set worst ""
   foreach pin $load_pins {
     set slack [eco_slack max -to [get_pins $pin]]
     if {$worst eq "" || $slack < $worst} { set worst $slack }
   }
+  set slew [eco_net_slew [lindex $applied 3]]
   eco_undo
-  eco_report [format "%-14s %12.1f %14s  %s" $cluster [expr {double($cost) / $units}] $worst \
+  eco_report [format "%-14s %12.1f %10s %10.1f  %s" $cluster [expr {double($cost) / $units}] $worst $slew \
     [join [lmap {name picks} $assignment { join [lmap inst $picks { $inst getName }] + }] ", "]]
+  if {$slew > $slew_limit} continue
   if {$best eq "" || $worst > [lindex $best 0]} {
     set best [list $worst $cluster $assignment]
   }
 }
+if {$best eq ""} {
+  error "eco_metal.tcl: every candidate exceeds the slew bound of $slew_limit ps at SS"
+}
 lassign $best best_slack cluster assignment
-eco_report "chosen $cluster"
+eco_report "chosen $cluster ([llength [concat {*}[dict values $assignment]]] spare cells, slew bound $slew_limit ps)"
 
 # ----------------------------------------------------------------------------
 # Snapshot of the base
@@ -500,7 +560,7 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-lassign [eco_apply $cluster $assignment] changed_nets lines used
+lassign [eco_apply $cluster $assignment] changed_nets lines used cone_nets
 foreach line $lines { eco_report $line }
 set ::undo {}
 set ::released {}
@@ -541,6 +601,7 @@ if {$dry_run} {
   foreach pin $load_pins {
     eco_report [format "dry run: %s setup %s ps (placement estimate)" $pin [eco_slack max -to [get_pins $pin]]]
   }
+  eco_report [format "dry run: worst slew of the changed nets %.1f ps (placement estimate)" [eco_net_slew $cone_nets]]
   eco_report "dry run: [llength $used] spare cells used, $added added, $removed removed, $resized resized, $moved moved"
   close $report
   exit 0
@@ -669,6 +730,12 @@ foreach pin [concat $load_pins block] {
   }
   eco_report $line
 }
+eco_report [format "%-48s %9s %9s" "slew at SS (ps)" before after]
+foreach pin $load_pins {
+  eco_report [format "%-48s %9.1f %9.1f" $pin [dict get $slew_before $pin] \
+    [get_property [get_pins $pin] slew_max]]
+}
+eco_report [format "%-48s %9s %9.1f" "worst pin of the changed nets" -- [eco_net_slew $cone_nets]]
 eco_report ""
 eco_report [format "%-32s %6d" "spare cells used" [llength $used]]
 eco_report [format "%-32s %6d" "cells added" $added]

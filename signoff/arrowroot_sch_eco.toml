@@ -109,20 +109,22 @@ reason = "held by the core from before the acknowledge rises until the request f
 start = "$base/6_final.odb"
 keep  = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 
-# No cell is added, resized or moved. The SLVT share is checked by the
+# No cell is added, resized or moved. The frozen check's own figures
+# (cells_added, cells_resized, cells_moved) cannot be goal names, so each
+# goal takes the figure under a name of its own. The SLVT share is checked by the
 # project's slvt-share on the ECO database, because the command reports no
 # threshold mix.
 [[goal]]
-figure = "cells_added"
+figure = "eco_cells_added"
 value  = "cells_added"
 max    = 0
 
 [[goal]]
-figure = "cells_resized"
+figure = "eco_cells_resized"
 value  = "cells_resized"
 max    = 0
 
 [[goal]]
-figure = "cells_moved"
+figure = "eco_cells_moved"
 value  = "cells_moved"
 max    = 0
