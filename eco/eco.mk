@@ -12,7 +12,7 @@ ECO_RESULTS  := $(FLOW_WORK)/results/asap7/arrowroot_sch/eco
 ECO_LOGS     := $(FLOW_WORK)/logs/asap7/arrowroot_sch/eco
 ECO_REPORTS  := $(FLOW_WORK)/reports/asap7/arrowroot_sch/eco
 
-.PHONY: eco-rtl eco-bench eco-synth eco-route eco views-eco signoff-eco signoff-eco-checks
+.PHONY: eco-rtl eco-bench eco-synth eco-route eco eco-layers views-eco signoff-eco signoff-eco-checks
 
 # rtl/ and tb/ stay frozen so that make still builds the base. design.json
 # names its files from the project root, so the copy's entries are moved
@@ -87,6 +87,13 @@ eco: eco-route
 	  -- $(ECO_LATER) do-6_report
 	$(STAGE) eco-gds eco-finish $(ECO_RESULTS)/6_final.gds \
 	  -- $(ECO_LATER) do-gds
+
+# The GDS layers and masks that the ECO revision changes against the base
+# (a report for the Integration Notes; the sign-off frozen check judges)
+ECO_LAYERS_REPORT ?= build/eco/layers.txt
+eco-layers: eco
+	$(or $(PYTHON_EXE),python3) scripts/gds_layer_diff.py $(FLOW_RESULTS)/6_final.gds \
+	  $(ECO_RESULTS)/6_final.gds $(ECO_LAYERS_REPORT)
 
 # Hand-off views of the ECO revision, as the base's
 views-eco: eco

@@ -22,17 +22,19 @@ arrowroot_sch_eco,bench_throughput_gbps,3276.8
 arrowroot_sch_eco,bench_uniform_throughput_gbps,2508.8
 arrowroot_sch_eco,bench_workload_end_ns,2546.88
 arrowroot_sch_eco,bench_workload_start_ns,546.875
-arrowroot_sch_eco,cell_area_um2,9526.73
+arrowroot_sch_eco,cell_area_um2,9554.92
 arrowroot_sch_eco,core_area_um2,23617.1
 arrowroot_sch_eco,die_area_um2,24990.9
-arrowroot_sch_eco,eco_instances,2
+arrowroot_sch_eco,eco_cells_added,0
+arrowroot_sch_eco,eco_cells_moved,0
+arrowroot_sch_eco,eco_cells_resized,0
 arrowroot_sch_eco,excepted_endpoints,1604
-arrowroot_sch_eco,exceptions,18
-arrowroot_sch_eco,hold_slack_ns,0.007751
+arrowroot_sch_eco,exceptions,22
+arrowroot_sch_eco,hold_slack_ns,0.009695
 arrowroot_sch_eco,max_delays_ns,1.25
 arrowroot_sch_eco,period_ns,1.25
-arrowroot_sch_eco,power_mw,96.0332
-arrowroot_sch_eco,setup_slack_ns,0.007177
+arrowroot_sch_eco,power_mw,96.3355
+arrowroot_sch_eco,setup_slack_ns,0.003844
 arrowroot_sch_eco,synth_cells,63643
-arrowroot_sch_eco,timed_endpoints,45800
-arrowroot_sch_eco,wire_length_um,761356
+arrowroot_sch_eco,timed_endpoints,45896
+arrowroot_sch_eco,wire_length_um,765941

@@ -21,6 +21,7 @@
 # with an error when a file cannot be read or the two tops differ in name.
 
 import collections
+import os
 import sys
 
 import klayout.db as db
@@ -90,7 +91,8 @@ def main():
     eco, eco_top = read(sys.argv[2])
     if base_top.name != eco_top.name:
         sys.exit(f"gds_layer_diff: top cells differ ({base_top.name}, {eco_top.name})")
-    lines = [f"gds_layer_diff: {sys.argv[1]} against {sys.argv[2]}, top {base_top.name}"]
+    names = [os.path.relpath(path) for path in sys.argv[1:3]]
+    lines = [f"gds_layer_diff: {names[0]} against {names[1]}, top {base_top.name}"]
     changed = collections.defaultdict(list)
 
     # 1. Cell definitions
