@@ -20,19 +20,23 @@ the Arrowroot-SCH Interface Specification and the floorplan in the
 Arrowroot-SCH Design Plan, section 6.
 
 Two revisions are delivered. The base revision ``arrowroot_sch`` (A0) is
-built by the flow. The ECO revision ``arrowroot_sch_eco`` is made by script
-on the base revision's routed database. It keeps the ports, pins, pin order,
-outline, macros, clock tree and placement of the base and adds, resizes or
-moves at most 300 instances. Sections 2 to 7 therefore hold for both
+built by the flow and carries 720 spare cells in 48 clusters (design plan,
+section 11). The ECO revision ``arrowroot_sch_eco`` is made by script on
+the base revision's routed database as a metal-only change: it rewires
+spare cells and keeps the ports, pins, pin order, outline, macros, clock
+tree, placement and every cell of the base, so that only metal and via
+masks change (section 8.1). Sections 2 to 7 therefore hold for both
 revisions. At the ports the revisions differ only in what a slot skip does
 (section 8).
 
-Both revisions are signed off in release 1.1: the base revision on run F11
-(record Sixth pass) and the ECO revision on run E2 (record ECO revision,
-section 6), each with SIGNOFF PASS from one ``make signoff`` at commit
-``855ce12``. Figures marked F11 or E2 come from those runs' final
-databases. Release 1.0 signed off the same RTL and ECO on runs F10 and E1;
-its figures differ from these by a few picoseconds.
+Both revisions are signed off in release 1.2: the base revision on run F13
+and the ECO revision on run E5 (record Eighth pass), each with SIGNOFF
+PASS from one ``make signoff`` at commit ``396d733``, recorded by commit
+``76ac42e``. Figures marked F13 or E5 come from those runs' final
+databases. Release 1.1 (runs F11 and E2) signed off the same RTL and ECO
+patch on a base without spare cells, with the ECO as two placed cells that
+change the base layers; releases 1.0 and 1.1 are described in the run
+records.
 
 2. Pins and edges
 =================
@@ -40,7 +44,7 @@ its figures differ from these by a few picoseconds.
 Every signal pin lies on the die edge, on a track of its layer, and is
 0.192 um long. The next table gives the pins by edge. Positions are counted
 from the die's south-west corner and were read from run F9's final database.
-Runs F10 and F11 keep F9's floorplan and pins.
+Runs F10, F11 and F13 keep F9's floorplan and pins.
 
 ======  =======  ===================================================  =====  ================
 Edge    Layer    Ports                                                Pins   Span (um)
@@ -121,7 +125,7 @@ of the supply per rail, and it is the block's share of the chip's drop. The
 chip's own drop to the M9 pins adds to it. The drop analysed at placement
 took every M9 pin as a source (record Placement at full size, section 6),
 so the chip should feed every stripe of both nets. The power and drop
-figures of run F11 are given in section 9.
+figures of run F13 are given in section 9.
 
 5. Clocks, resets and scan
 ==========================
@@ -154,13 +158,15 @@ block's registers, so the chip must account for the block's insertion delay.
 The project's clock-tree check holds ``clk_core`` to a mean insertion delay
 of 450 ps and a skew of 100 ps at SS, and to 60 ps of skew at FF. The flow
 balances the gated subtrees after the tree is built (design plan, section
-3.1.1). On run F11's signed-off final database the check measured a mean
-of 379.2 ps and a skew of 80.1 ps at SS, and a mean of 233.7 ps and a skew
-of 50.1 ps at FF.
+3.1.1). On run F13's signed-off final database the check measured a mean
+of 377.0 ps and a skew of 62.1 ps at SS, and a mean of 226.3 ps and a skew
+of 40.4 ps at FF (run F11: 379.2 and 80.1 ps at SS, 233.7 and 50.1 ps at
+FF).
 
 In shift mode both clocks run at 10 ns with ``scan_en`` high. The nine chains
 run from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 7 shift on
-``clk_core`` with 1,308 flip-flops each and chain 8 on ``clk_ctl`` with 84.
+``clk_core`` with 1,314 flip-flops each, six of them spare flip-flops
+(design plan, section 11.3), and chain 8 on ``clk_ctl`` with 84.
 ``scan_en`` must be low in functional mode, and ``scan_out`` is defined only
 in shift mode.
 
@@ -201,11 +207,11 @@ Every input goes to a register and every output but ``xb_cfg_valid`` is
 driven directly by one. ``xb_cfg_valid`` is the AND of two ``clk_core``
 registers and is timed against the configuration's 680 ps (interface
 specification, section 7.4). Sign-off holds every port register within
-62.5 ps of the mean register arrival at every corner. In run F11 every
-port register lies within 50.4 ps of the mean at SS (``u_match.output_free[0]``
-earliest), and the port paths meet their budgets at every corner in both
-modes: the worst output is ``xb_cfg_valid`` with 202.0 ps of setup slack at
-SS.
+62.5 ps of the mean register arrival at every corner. In run F13 every
+port register lies within 27.4 ps of the mean at SS (F11: 50.4 ps), and the
+port paths meet their budgets at every corner in both modes: the worst
+output is ``xb_cfg_valid`` with 253.5 ps of setup slack at SS (F11: 202.0
+ps).
 
 7. Neighbours
 =============
@@ -265,14 +271,47 @@ configuration loads become ``slot_end & ~skip``, and the dequeue list still
 loads at every ``slot_end``.
 
 The ECO revision passes the testbench, coverage and mutants on its patched
-sources. On the routed database of run F11 its physical ECO (run E2) added
-one ``AO21x1`` and one inverter that drive both clock-gate enables, and
-moved, resized and removed no cell. No flip-flop was added, so the clock
-tree and the scan chains are those of the base. The pointer enable's setup
-slack at SS went from 55.1 to 94.1 ps and the configuration enable's from
-382.1 to 142.9 ps, and the block's worst setup slack is +7.2 ps. On run
-F10 (release 1.0, run E1) the same cells gave 52.4 to 102.3 ps and 379.3 to
-156.4 ps.
+sources. On the routed database of run F13 its physical ECO (run E5)
+builds the patched netlist's ``AO21x1`` from the spare ``AOI21x1``,
+``INVx1`` and ``BUFx2`` of cluster ``spare_c3_r1`` and its ``INVx1`` from
+the cluster's second ``INVx1``, and drives both clock-gate enables from the
+``BUFx2``. It adds, removes, resizes and moves no cell, so the clock tree,
+the scan chains and the fill are those of the base. The pointer enable's
+setup slack at SS went from 120.3 to 414.5 ps and the configuration
+enable's from 300.8 to 462.7 ps; their slew at SS is 183.5 and 187.4 ps
+(limit 320 ps). The block's worst setup slack is +3.8 ps and its worst hold
+slack +9.7 ps, as in the base. Release 1.1's ECO (run E2 on F11) added an
+``AO21x1`` and an inverter instead, with 94.1 and 142.9 ps on the two
+enables.
+
+8.1 Layers and masks of the metal-only revision
+-----------------------------------------------
+
+The ECO revision's GDS differs from the base's only in via instances and
+top-level wires (``make eco-layers``, run E5 against F13). Every cell
+definition and every cell placement is the same. After the drawings of
+each layer are flattened and merged, the masks that differ are:
+
+========  ===============================================================
+Masks     Change in run E5
+========  ===============================================================
+M1        218 small polygons (0.043 um2 in all): the M1 pads of new V1
+          vias where they reach beyond a cell's pin
+V1        382 vias
+M2 to M7  wires and via pads of the 6 changed nets and of the nets that
+          the router moved around them (625, 631, 299, 120, 50 and 12
+          polygons in the XOR)
+V2 to V6  876, 440, 173, 81 and 24 vias
+========  ===============================================================
+
+Every front-end mask, V0, the cells' own M1 shapes, M8, M9 and V7 to V9
+are unchanged, so a metal-only revision reuses the base's front-end masks
+and needs new masks from M1 to M7 with V1 to V6. M1 changes only by via
+pads; a revision that must keep M1 too would need vias that land inside
+the pins, which this flow does not ensure. The sign-off ``frozen`` check
+judges ``base_layers`` (the same cells in the same places, fill included)
+and not the masks above V0, because the router also moves neighbouring
+nets' wires (160 nets rerouted in E5).
 
 9. Estimates
 ============
@@ -288,10 +327,10 @@ Figure                           Value                                       Sou
 Power per register file          4.3 mW from its Liberty and 2.0 mW          Design plan, section 7
                                  specified, about 6.4 mW
 Power of the west half           77 mW                                       Design plan, section 7
-Power of the block               96.0 mW                                     Sign-off, run F11
-Static IR drop                   0.87% (``VDD``), 0.95% (``VSS``)            Sign-off, run F11
-Setup at SS, hold at FF          +7.0 ps, +9.6 ps                            Sign-off, run F11
-Setup at SS, hold at FF (ECO)    +7.2 ps, +7.8 ps                            Sign-off, run E2
+Power of the block               96.3 mW                                     Sign-off, run F13
+Static IR drop                   0.97% (``VDD``), 0.88% (``VSS``)            Sign-off, run F13
+Setup at SS, hold at FF          +3.8 ps, +9.7 ps                            Sign-off, run F13
+Setup at SS, hold at FF (ECO)    +3.8 ps, +9.7 ps                            Sign-off, run E5
 ===============================  ==========================================  =====================
 
 The planned Liberty models of section 10 will be estimates in the same way.
@@ -303,12 +342,13 @@ register files, is closed.
 ==================
 
 ``make views`` wrote the base revision's views to ``build/views`` from run
-F11's signed-off final database, and ``make views-eco`` wrote the ECO
+F13's signed-off final database, and ``make views-eco`` wrote the ECO
 revision's views, named ``arrowroot_sch_eco``, to ``build/views/eco`` from
-run E2's final database, both in the work area of ``make signoff`` at
-commit ``855ce12``. The ECO's views were made with the target ``eco`` held
-(``make -o eco views-eco``), because the ECO's sign-off was reading its
-patched sources at the time and ``eco`` would have written them again. Each Liberty model was
+run E5's final database, both in the work area after ``make signoff`` at
+commit ``396d733`` (release 1.2). The ECO's views were made with the target
+``eco`` held (``make -o eco views-eco``), because the ECO's release run
+was reading its patched sources at the time and ``eco`` would have written
+them again. Each Liberty model was
 written in an OpenROAD session of its own with one corner loaded, from the
 functional constraints without their driving cells. The next table lists
 the base revision's files, and the ECO revision's carry its name in the
@@ -332,6 +372,8 @@ SDC              ``arrowroot_sch_func.sdc``,                   One per mode, wri
 
 The Liberty models carry the clock insertion delay of the built tree. As a
 check of the one-corner sessions, the clock-to-output arc of
-``xb_cfg_valid`` starts at 656 ps in the slow model, 481 ps in the typical
-one and 379 ps in the fast one (first entry of each table), in both
-revisions (release 1.0's views: 653, 480 and 378 ps).
+``xb_cfg_valid`` starts at 611 ps in the slow model, 448 ps in the typical
+one and 353 ps in the fast one (first entry of each rising table) in the
+base revision's views; in the ECO
+revision's views it starts at 611, 447 and 353 ps. Release 1.1's views (F11 and E2) read 656,
+481 and 379 ps.

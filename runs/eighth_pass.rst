@@ -300,18 +300,175 @@ Its detailed route ended with 0 markers after five passes (473, 215, 203,
 readings with parasitics extracted before (F13's final SPEF) and after the
 change; E2 read 94.1 and 142.9 ps of setup on the two enables with placed
 cells. The old enable drivers keep other loads, so no cell is left
-unloaded. E4's finish stage, GDS, own checks and sign-off (with
-``base_layers`` kept) have not run, so there is no E4 verdict and no
-release 1.2.
+unloaded. The stage read no slew, and E4 failed sign-off on it (section 6).
 
-6. Not done
+6. E4 at sign-off
+=================
+
+``make signoff`` ran in the work area at commit ``70890e0`` with no local
+change. Every base stage and the ECO's cones and route reported their
+inputs unchanged; the ECO's finish stage and GDS ran. The base revision
+gave SIGNOFF PASS with 28 checks and F13's figures exactly (setup +3.8 ps,
+hold +9.7 ps; ``runs/signoff.csv`` unchanged). The ECO revision gave
+SIGNOFF FAIL with 27 checks passed (``runs/signoff_e4.txt``):
+
+* ``frozen`` passed, 7 of 7: ports, pins, pin order, outline, clock tree,
+  placement and ``base_layers`` unchanged.
+* ``electrical`` failed on slew at SS in both modes: 3 pins over, the worst
+  the two clock-gate enables, 342.1 ps (configuration gate) and 340.1 ps
+  (pointer gate) against the Liberty limit of 320 ps.
+* ``goals`` stopped with an error on each goal: ``cells_added``,
+  ``cells_resized`` and ``cells_moved`` are the frozen check's own figures,
+  and a goal may not take a figure's name.
+
+Cause of the slew: the spare ``INVx1`` that ends the AO21 build drove both
+enables over one net of 26.6 fF, since the cluster lies about 120 um from
+the clock gates. The stage compared candidates by setup slack only; on
+placement estimates E4's candidate read 295.6 ps of slew, under the limit,
+and the routed net read 342 ps.
+
+Fix (commit ``396d733``):
+
+* A cone cell that drives a changed pin is built with its cluster's
+  ``BUFx2`` behind it where the buffer is free. Each candidate cluster is
+  tried with and without the buffer.
+* A candidate whose changed nets read more than 256 ps of slew at SS on
+  placement estimates (80% of the limit, for the routed wire) is set
+  aside; the best setup slack of the rest decides. The stage reports the
+  enables' slew before and after.
+* The goals take the frozen check's figures under names of their own
+  (``eco_cells_added``, ``eco_cells_resized``, ``eco_cells_moved``), each
+  at most 0.
+
+7. Run E5
+=========
+
+E5 is the metal-only ECO stage of commit ``396d733`` on F13's final
+database, run by ``make signoff`` at that commit in the work area with no
+local change. The base stages and the base sign-off ran as in section 6
+(SIGNOFF PASS, 28 checks, the same figures). The ECO stage read:
+
+.. code-block:: text
+
+   cluster         distance_um   setup_ps    slew_ps  spares
+   spare_c4_r1           332.0      260.2      140.0  ..._aoi21x1_0+..._invx1_0+..._bufx2_0, ..._invx1_1
+   spare_c4_r1           332.0      221.8      241.4  ..._aoi21x1_0+..._invx1_0, ..._invx1_1
+   spare_c4_r2           334.9      330.3      128.6  ..._aoi21x1_0+..._invx1_0+..._bufx2_0, ..._invx1_1
+   spare_c4_r2           334.9      304.6      181.4  ..._aoi21x1_0+..._invx1_0, ..._invx1_1
+   spare_c3_r1           351.9      444.7      206.4  ..._aoi21x1_0+..._invx1_0+..._bufx2_0, ..._invx1_1
+   spare_c3_r1           351.9      396.5      295.6  ..._aoi21x1_0+..._invx1_0, ..._invx1_1
+   chosen spare_c3_r1 (4 spare cells, slew bound 256 ps)
+   cell   eco_cell_1     AO21x1_ASAP7_75t_R     from _111801_   as spare_c3_r1_aoi21x1_0 + spare_c3_r1_invx1_0 + spare_c3_r1_bufx2_0
+   cell   eco_cell_2     INVx1_ASAP7_75t_L      from _072079_   as spare_c3_r1_invx1_1
+   nets routed again for a pin at a cell line: 31
+   nets with an antenna violation after the route: 0
+   slack (ps)                                               setup at SS          hold at FF
+                                                       before     after    before     after
+   u_match.u_pointer_gate.u_icg/ENA                     120.3     414.5     435.6     267.8
+   u_match.u_configuration_gate.u_icg/ENA               300.8     462.7     340.3     238.5
+   worst of the block                                     3.8       3.8       9.7       9.7
+   slew at SS (ps)                                     before     after
+   u_match.u_pointer_gate.u_icg/ENA                     141.3     183.5
+   u_match.u_configuration_gate.u_icg/ENA               109.6     187.4
+   worst pin of the changed nets                           --     212.8
+   spare cells used                      4
+   cells added                           0
+   cells removed                         0
+   cells resized                         0
+   cells moved                           0
+   nets unrouted for the ECO             6
+   nets with changed wires             102
+
+The cluster names are shortened here (``...`` stands for the cluster's
+name). Its detailed route ended with 0 markers after five passes (479,
+220, 202, 4 and 0) in 36 minutes with a 31.0 GB peak. The cone's leaves
+are 42.9, 63.4 and 5.9 um from the cluster and the two enables about
+120 um, so the change runs much farther than the 25 um reach of the Design
+Plan, section 11.2, which holds for a change at a register; the slack
+allows it.
+
+E5's finish stage and GDS then ran, its own checks passed (four-state on
+the patched RTL, scan shift, SLVT 8.00% of 70,228 against the ECO's 32%,
+bus stages, clock tree, floorplan), and ``signoff run
+signoff/arrowroot_sch_eco.toml --record`` gave SIGNOFF PASS with 29
+checks passed (``runs/signoff_release12.txt``, ``runs/worst_paths_e5.txt``):
+
+* ``frozen``: 7 of 7, with 0 changes to ports, pins, pin order, outline,
+  clock tree, placement and ``base_layers``. Its figures are 0 cells added,
+  removed, resized and moved, and 160 nets rerouted (E2: 289, with the
+  ``layers`` key left out in both).
+* ``goals``: 6 of 6, among them ``eco_cells_added``, ``eco_cells_resized``
+  and ``eco_cells_moved``, each 0 of at most 0.
+* ``electrical``: 0 pins over; the worst slew at SS is 271.7 ps, a base
+  net's, as in F13.
+* Setup +3.8 ps at SS and hold +9.7 ps at FF, F13's paths. Clock-pin slew
+  at TT 39.9 ps; port-register skew 27.6 ps at SS.
+* Equivalence with the patched RTL, bench, coverage, mutants and gate
+  simulation with the ECO bench cases, routing, DRC, LVS, IR drop
+  (0.97%) and power (96.3 mW) all passed.
+
+``make eco-layers`` compares F13's and E5's GDS (``runs/eco_layers_e5.txt``,
+written by ``scripts/gds_layer_diff.py``): every cell definition and every
+cell instance is the same, and only via instances and top-level wires
+differ. After flattening and merging each changed layer, the masks that
+differ are M1 to M7 and V1 to V6:
+
+.. table:: Masks that E5 changes against F13
+
+   ========  =====================  =================================================
+   Mask      Polygons in the XOR    Cause
+   ========  =====================  =================================================
+   M1        218 (0.043 um2)        pads of the 386 changed V1 vias beyond cell pins
+   V1        382                    changed V1 vias
+   M2 to M7  625, 631, 299, 120,    wires and via pads of the changed and rerouted
+             50, 12                 nets
+   V2 to V6  876, 440, 173, 81, 24  changed vias
+   ========  =====================  =================================================
+
+Front-end layers, V0, the cells' own M1, M8, M9 and V7 to V9 are
+unchanged. The same report on release 1.1's views (F11 against E2,
+``runs/eco_layers_e2.txt``) also lists ACTIVE, GCUT, LIG, LISD, SDT and V0,
+from the two placed cells and the fill around them.
+
+8. Release 1.2
+==============
+
+Release 1.2 is commit ``76ac42e``, which records both revisions of the
+``make signoff`` of section 7 in ``runs/signoff.csv`` (the base rows did
+not change). Its flow, ECO and sign-off inputs are those of ``396d733``.
+``signoff run --release`` then ran at ``76ac42e`` in the same work area on
+both configurations, each with its own ``--out``, beside the views below:
+SIGNOFF PASS for ``arrowroot_sch`` with 29 checks (the record compare
+passing, 20 of 20 figures) and for ``arrowroot_sch_eco`` with 30 checks
+(23 of 23), in ``runs/signoff_release12_release.txt``. Local CI
+(``.ci/run`` with an empty HOME on a clean clone of ``76ac42e``) passed 13
+steps with 0 failed.
+
+The hand-off views were rebuilt in the work area from the signed-off
+databases: ``make views`` from F13 and ``make -o eco views-eco`` from E5
+(the target ``eco`` held, because the ECO's release run was reading the
+patched sources that ``eco`` writes again). The
+``xb_cfg_valid`` clock-to-output arc starts at 611, 448 and 353 ps in the
+base's slow, typical and fast models and at 611, 447 and 353 ps in the
+ECO's (release 1.1: 656, 481 and 379 ps).
+
+``make signoff`` runs the metal-only stage (``ECO_METHOD = metal``).
+Release 1.1's placed ECO stage (``ECO_METHOD = placed``) was not run on
+F13.
+
+9. Not done
 ===========
 
-* The repair stage's hold delay cells on setup-critical D inputs (4.1).
-  The next step is hold repair within the setup margin in the repair stage
-  and the move before its incremental global route.
-* E4's finish stage, GDS, own checks and sign-off with ``base_layers``
-  kept, the hand-off views, one ``make signoff`` from a clean checkout for
-  both revisions, and release 1.2.
-* The ``route-fix`` stage's detailed route rereads the whole block: 40 min
-  for 10 cells.
+* The repair stage's hold delay cells on setup-critical D inputs (4.1),
+  which leave the setup margin at 3.8 ps. The next step is hold repair
+  within the setup margin in the repair stage and the move before its
+  incremental global route.
+* The ``route-fix`` stage's and the ECO stage's detailed routes reread the
+  whole block: 40 minutes for 10 cells and 36 minutes for 4 spares.
+* The skip change reaches about 120 um from its spare cluster to the two
+  clock gates; a change on a critical path far from a cluster could not be
+  made in metal.
+* One ``make signoff`` from an empty work area was not run on this base;
+  F13 and E5 were built stage by stage in the work area from committed
+  files, and ``make signoff`` on a checkout with no local change reused
+  every base stage by content stamp.

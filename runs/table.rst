@@ -58,6 +58,10 @@ is counted only once a run is routed.
    F13  route-fix    +3.8      0         +9.7      0         0         0       23,617    --
    F13  sign-off     +3.8      0         +9.7      0         0         0       23,617    9,555
    E4   ECO route    +3.8      0         +9.7      0         0         0       23,617    --
+   E4   sign-off     +3.8      0         +9.7      0         0         0       23,617    9,555
+   E5   ECO route    +3.8      0         +9.7      0         0         0       23,617    --
+   F13  release 1.2  +3.8      0         +9.7      0         0         0       23,617    9,555
+   E5   release 1.2  +3.8      0         +9.7      0         0         0       23,617    9,555
    ===  ===========  ========  ========  ========  ========  ========  ======  ========  =========
 
 P2 and P3 were rebuilt on RTL edits of ``sch_request`` and
@@ -173,4 +177,18 @@ database, ``make eco-route`` at commit ``fa6ff9c`` (record Eighth pass,
 section 5): three spare cells rewired, no cell added, removed, resized or
 moved. Its row is the stage's own reading after its detailed route, with
 parasitics extracted in a session of their own; its DRC figure is the
-router's marker count. Its finish, GDS and sign-off have not run.
+router's marker count. Its sign-off row is ``signoff run`` with
+``--record`` in ``make signoff`` at commit ``70890e0``: SIGNOFF FAIL, on
+slew at the two clock-gate enables (342.1 and 340.1 ps at SS against 320
+ps) and on goals named after the frozen check's own figures; its timing
+and DRC figures passed (``runs/signoff_e4.txt``).
+
+E5 is the metal-only ECO stage of commit ``396d733`` on F13's final
+database (record Eighth pass, section 7): four spare cells rewired, the
+clock-gate enables driven by the cluster's ``BUFx2``, no cell added,
+removed, resized or moved. Its ECO-route row is the stage's own reading,
+as E4's. The rows release 1.2 are one ``make signoff`` at commit
+``396d733`` in the work area with no local change, which reused every
+base stage by content stamp and ran E5's route, finish and GDS: ``signoff
+run`` with ``--record`` gave SIGNOFF PASS for both, recorded by commit
+``76ac42e`` (release 1.2).
