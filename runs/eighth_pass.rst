@@ -453,8 +453,18 @@ base's slow, typical and fast models and at 611, 447 and 353 ps in the
 ECO's (release 1.1: 656, 481 and 379 ps).
 
 ``make signoff`` runs the metal-only stage (``ECO_METHOD = metal``).
-Release 1.1's placed ECO stage (``ECO_METHOD = placed``) was not run on
-F13.
+Release 1.1's placed ECO stage still builds on the new base: ``make eco
+ECO_METHOD=placed`` at ``517d6fe`` on F13's final database placed the same
+two cells as E2, at 99.900, 91.530 and 96.390, 86.940 um, with 0 cells
+removed, resized or moved; its route ended with 0 markers after five
+passes (460, 216, 203, 4 and 0), its finish and GDS ran, and it read
++314.5 and +361.0 ps of setup on the enables and +3.9 / +9.7 ps for the
+block. ``signoff run --only frozen,goals`` on it failed, as a placed change
+must against this configuration: ``base_layers`` with 21 changes (the fill
+cells under the two new cells) and the goal ``eco_cells_added`` at 2. Its
+GDS changes ACTIVE, GCUT, LIG, LISD, LVT, SDT and V0 besides M1 to M7 and
+V1 to V6 (``runs/eco_layers_placed_f13.txt``). The work area was then
+restored to E5's results and stamps.
 
 9. Not done
 ===========

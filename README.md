@@ -79,9 +79,16 @@ What changed from release 1.1 (record Eighth pass):
 
 `make signoff` runs the metal-only ECO (`ECO_METHOD = metal`, the
 default). Release 1.1's placed ECO stage (`ECO_METHOD = placed`,
-`eco/eco_route.tcl`) stays in the flow; it has not been run on the
-spare-cell base, and it adds two cells, so the configuration's goals of no
-added cell and its `base_layers` would fail on it.
+`eco/eco_route.tcl`) stays in the flow and still builds on the spare-cell
+base: `make eco ECO_METHOD=placed` at `517d6fe` on F13's final database
+placed the same two cells as in E2 (an `AO21x1` and an `INVx1`), removed,
+resized and moved none, routed with 0 markers after five passes and wrote
+its GDS; the stage read +314.5 and +361.0 ps on the enables and +3.9 /
++9.7 ps for the block. It is not a metal-only change: `signoff run --only
+frozen,goals` on it failed `base_layers` (21 changes, the fill under the
+two cells) and the goal `eco_cells_added` (2 of at most 0), and its GDS
+changes the front-end masks too (`runs/eco_layers_placed_f13.txt`). It ran
+in the work area, which was then restored to E5; it is no release.
 
 Release 1.1 (commit `7cc6258`, runs F11 and E2) and release 1.0 (commit
 `f61db90`, runs F10 and E1) have the same RTL, constraints, testbench, ECO
@@ -190,7 +197,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | `doc/models.rst` | Murphi models of the credit messages and the queue pipeline |
 | `doc/verification.rst` | Reference model, test plan, coverage and mutants |
 | `doc/checks.rst` | The project's own checks |
-| `runs/` | Run table, run records (First full pass, Second to Eighth pass, ECO revision), sign-off output of F9, F10, release 1.0, F11, release 1.1, F12, F13, E4 and release 1.2, worst paths of F9, F10, E1, F11, E2, F12, F13 and E5, the ECO layer reports of E2 and E5, layout picture |
+| `runs/` | Run table, run records (First full pass, Second to Eighth pass, ECO revision), sign-off output of F9, F10, release 1.0, F11, release 1.1, F12, F13, E4 and release 1.2, worst paths of F9, F10, E1, F11, E2, F12, F13 and E5, the ECO layer reports of E2, E5 and the placed stage on F13, layout picture |
 
 ## Tools
 
