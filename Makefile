@@ -26,7 +26,10 @@ FLOW_STAMPS  := $(FLOW_WORK)/stamps
 # the list is given on the command line. DFFHQx4 has no scan equivalent.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own make is called by name, not through $(MAKE), so that
+# make -n prints the flow's stages instead of running them.
+FLOW_MAKE ?= make
+ORFS := $(FLOW_MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
         FLOW_HOME=$(FLOW_HOME) \
         DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
         PROJECT_ROOT=$(CURDIR) \
@@ -52,8 +55,9 @@ netlist:
 # does not repeat the mapping.
 synth: netlist
 	cp constraints/func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	cp constraints/grade.tcl $(FLOW_RESULTS)/grade.tcl
 	$(STAGE) synth netlist $(FLOW_RESULTS)/1_synth.odb \
-	  constraints/func.sdc \
+	  constraints/func.sdc constraints/grade.tcl flow/config.mk@Design \
 	  -- $(ORFS) do-1_synth
 
 floorplan: synth
@@ -169,30 +173,53 @@ include flow/checks.mk
 # ----------------------------------------------------------------------------
 
 # From a clean checkout this builds the level to GDS, runs the project's own
-# checks on the final database and then the sign-off command, whose figures
-# go to runs/signoff.csv. The ECO revision follows on the routed base
-# (eco/eco.mk). A failing own check or revision does not stop the others.
-SIGNOFF_CORES  ?= 8
-SIGNOFF_OUT    ?= build/signoff/arrowroot_sch
+# checks on the final database and then the sign-off command at both grades
+# side by side, whose figures go to runs/signoff.csv. The ECO revision
+# follows on the routed base (eco/eco.mk). A failing own check or revision
+# does not stop the others; each miss is written to the status file, and the
+# last line fails if there is one. No recipe line that runs a tool also
+# calls $(MAKE), since make -n runs such lines.
+SIGNOFF_CORES  ?= 7
+SIGNOFF_DIR    ?= build/signoff
+SIGNOFF_OUT    ?= $(SIGNOFF_DIR)/arrowroot_sch
+SIGNOFF_STATUS := $(SIGNOFF_DIR)/status.txt
 FINAL_DATABASE := $(FLOW_RESULTS)/6_final.odb
 
-.PHONY: signoff signoff-checks
+.PHONY: signoff signoff-checks signoff-base signoff-status
 
 signoff-checks: gds
-	status=0; \
+	rm -f $(SIGNOFF_DIR)/checks_status.txt
+	mkdir -p $(SIGNOFF_DIR)
 	$(MAKE) --no-print-directory -k checks clock-tree \
 	  CHECKS_DATABASE=$(FINAL_DATABASE) PLACED_DATABASE=$(FINAL_DATABASE) \
-	  SCAN_CHAIN_DIR=$(FLOW_WORK)/scan_tree || status=1; \
-	$(MAKE) --no-print-directory check-floorplan CHECK_DATABASE=$(FINAL_DATABASE) || status=1; \
+	  SCAN_CHAIN_DIR=$(FLOW_WORK)/scan_tree || echo checks >> $(SIGNOFF_DIR)/checks_status.txt
+	$(MAKE) --no-print-directory check-floorplan CHECK_DATABASE=$(FINAL_DATABASE) \
+	  || echo check-floorplan >> $(SIGNOFF_DIR)/checks_status.txt
+	test ! -s $(SIGNOFF_DIR)/checks_status.txt
+
+# Both grades of the base database, side by side
+signoff-base: gds
+	mkdir -p $(SIGNOFF_DIR)
+	status=0; \
+	signoff run signoff/arrowroot_sch.toml -D results=$(FLOW_RESULTS) --record \
+	  -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 & slow_grade=$$!; \
+	signoff run signoff/arrowroot_sch_850.toml -D results=$(FLOW_RESULTS) --record \
+	  -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)_850 > $(SIGNOFF_OUT)_850.log 2>&1 & fast_grade=$$!; \
+	wait $$slow_grade || status=1; \
+	wait $$fast_grade || status=1; \
+	tail -n 2 $(SIGNOFF_OUT).log $(SIGNOFF_OUT)_850.log; \
 	exit $$status
 
 signoff: gds
-	status=0; \
-	$(MAKE) --no-print-directory signoff-checks || status=1; \
-	signoff run signoff/arrowroot_sch.toml -D results=$(FLOW_RESULTS) --record \
-	  -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	exit $$status
+	mkdir -p $(SIGNOFF_DIR)
+	rm -f $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory signoff-checks || echo "own checks of the base" >> $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory signoff-base || echo "sign-off of the base" >> $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory signoff-eco || echo "ECO revision" >> $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory signoff-status
+
+signoff-status:
+	if [ -s $(SIGNOFF_STATUS) ]; then echo "make signoff failed:"; cat $(SIGNOFF_STATUS); exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Function and models

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] grade.tcl]
 
 # ----------------------------------------------------------------------------
 # Clocks
@@ -63,19 +64,19 @@ set_output_delay {*}$control_clock -min 0 [get_ports {scan_out[8]}]
 # ----------------------------------------------------------------------------
 
 # Functional ports keep their functional budgets while shifting
-set_input_delay {*}$core_clock -max 560 [get_ports {arr_valid[*] arr_desc[*]}]
+set_input_delay {*}$core_clock -max $arrival_budget [get_ports {arr_valid[*] arr_desc[*]}]
 set_input_delay {*}$core_clock -min 0 [get_ports {arr_valid[*] arr_desc[*]}]
-set_input_delay {*}$core_clock -max 440 [get_ports {xb_egress_ready[*] xb_slot_skip}]
+set_input_delay {*}$core_clock -max $status_budget [get_ports {xb_egress_ready[*] xb_slot_skip}]
 set_input_delay {*}$core_clock -min 0 [get_ports {xb_egress_ready[*] xb_slot_skip}]
-set_input_delay {*}$core_clock -max 625 [get_ports {bus_in_valid bus_in_data[*]}]
+set_input_delay {*}$core_clock -max $bus_budget [get_ports {bus_in_valid bus_in_data[*]}]
 set_input_delay {*}$core_clock -min 0 [get_ports {bus_in_valid bus_in_data[*]}]
-set_output_delay {*}$core_clock -max 625 [get_ports {bus_out_valid bus_out_data[*]}]
+set_output_delay {*}$core_clock -max $bus_budget [get_ports {bus_out_valid bus_out_data[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {bus_out_valid bus_out_data[*]}]
-set_output_delay {*}$core_clock -max 680 [get_ports {xb_cfg_valid xb_cfg_en[*] xb_cfg_sel[*]}]
+set_output_delay {*}$core_clock -max $configuration_budget [get_ports {xb_cfg_valid xb_cfg_en[*] xb_cfg_sel[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {xb_cfg_valid xb_cfg_en[*] xb_cfg_sel[*]}]
-set_output_delay {*}$core_clock -max 560 [get_ports {dep_valid[*] dep_desc[*]}]
+set_output_delay {*}$core_clock -max $departure_budget [get_ports {dep_valid[*] dep_desc[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {dep_valid[*] dep_desc[*]}]
-set_output_delay {*}$core_clock -max 500 [get_ports {cr_credit[*] cr_slot_start cr_ready}]
+set_output_delay {*}$core_clock -max $credit_budget [get_ports {cr_credit[*] cr_slot_start cr_ready}]
 set_output_delay {*}$core_clock -min 0 [get_ports {cr_credit[*] cr_slot_start cr_ready}]
 
 # ----------------------------------------------------------------------------
@@ -97,7 +98,7 @@ set_output_delay {*}$control_clock -min 0 [get_ports {ctl_ack ctl_rdata[*]}]
 # pin and bounded to one clk_core period, and hold is not checked.
 set_input_delay {*}$core_clock 0 [get_ports rst_core_n]
 set_input_delay {*}$control_clock 0 [get_ports rst_ctl_n]
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_core_n rst_ctl_n}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_core_n rst_ctl_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ctl_n}]
 
 # ----------------------------------------------------------------------------
@@ -113,21 +114,21 @@ set_false_path -hold -from [get_ports {rst_core_n rst_ctl_n}]
 # from the reset synchronizer of the receiving clock and keeps its hold
 # check. The crossings check of sign-off confirms that each first stage
 # receives only the one level from the other clock.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_ctl] -to [get_pins {u_regs.u_request_sync.stage1*/D}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_ctl] -to [get_pins {u_regs.u_request_sync.stage1*/D}]
 set_false_path -hold -from [get_clocks clk_ctl] -to [get_pins {u_regs.u_request_sync.stage1*/D}]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins {u_ctl_port.u_acknowledge_sync.stage1*/D}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins {u_ctl_port.u_acknowledge_sync.stage1*/D}]
 set_false_path -hold -from [get_clocks clk_core] -to [get_pins {u_ctl_port.u_acknowledge_sync.stage1*/D}]
 
 # Held address, write flag and write data
 # The requester holds these while the request is up, so their registers are
 # still when clk_core samples them two synchronizer stages after the request
 # level. The bound keeps them within one period of the request.
-set_max_delay 1250 -ignore_clock_latency -from [get_cells {u_ctl_port.write* u_ctl_port.address*}] -to [get_clocks clk_core]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells {u_ctl_port.write* u_ctl_port.address*}] -to [get_clocks clk_core]
 set_false_path -hold -from [get_cells {u_ctl_port.write* u_ctl_port.address*}] -to [get_clocks clk_core]
 
 # Read data
 # The core loads read data at the edge that raises the acknowledge level and
 # holds it until the next access, so clk_ctl samples it only after the
 # acknowledge has passed its synchronizer.
-set_max_delay 1250 -ignore_clock_latency -from [get_cells {u_regs.read_data*}] -to [get_clocks clk_ctl]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells {u_regs.read_data*}] -to [get_clocks clk_ctl]
 set_false_path -hold -from [get_cells {u_regs.read_data*}] -to [get_clocks clk_ctl]

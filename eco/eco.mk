@@ -12,7 +12,7 @@ ECO_RESULTS  := $(FLOW_WORK)/results/asap7/arrowroot_sch/eco
 ECO_LOGS     := $(FLOW_WORK)/logs/asap7/arrowroot_sch/eco
 ECO_REPORTS  := $(FLOW_WORK)/reports/asap7/arrowroot_sch/eco
 
-.PHONY: eco-rtl eco-bench eco-synth eco-route eco eco-layers views-eco signoff-eco signoff-eco-checks
+.PHONY: eco-rtl eco-bench eco-synth eco-route eco eco-layers views-eco signoff-eco signoff-eco-checks signoff-eco-run
 
 # rtl/ and tb/ stay frozen so that make still builds the base. design.json
 # names its files from the project root, so the copy's entries are moved
@@ -111,19 +111,26 @@ ECO_DATABASE    := $(ECO_RESULTS)/6_final.odb
 # folder of their own.
 ECO_SLVT_LIMIT ?= 32
 signoff-eco-checks: eco
-	status=0; \
-	scripts/fourstate.sh $(CHECKS_DIR)/eco/fourstate $(ECO_SOURCES)/rtl || status=1; \
+	rm -f $(CHECKS_DIR)/eco_status.txt
+	mkdir -p $(CHECKS_DIR)
+	scripts/fourstate.sh $(CHECKS_DIR)/eco/fourstate $(ECO_SOURCES)/rtl \
+	  || echo fourstate >> $(CHECKS_DIR)/eco_status.txt
 	$(MAKE) --no-print-directory -k scan-shift slvt-share bus-stages clock-tree \
 	  CHECKS_DIR=$(CHECKS_DIR)/eco CHECKS_DATABASE=$(ECO_DATABASE) \
 	  PLACED_DATABASE=$(ECO_DATABASE) SCAN_CHAIN_DIR=$(FLOW_WORK)/scan_tree \
-	  SLVT_LIMIT=$(ECO_SLVT_LIMIT) || status=1; \
+	  SLVT_LIMIT=$(ECO_SLVT_LIMIT) || echo checks >> $(CHECKS_DIR)/eco_status.txt
 	$(MAKE) --no-print-directory check-floorplan FLOW_VARIANT=eco \
-	  CHECK_DATABASE=$(ECO_DATABASE) || status=1; \
-	exit $$status
+	  CHECK_DATABASE=$(ECO_DATABASE) || echo check-floorplan >> $(CHECKS_DIR)/eco_status.txt
+	test ! -s $(CHECKS_DIR)/eco_status.txt
+
+signoff-eco-run: eco
+	mkdir -p $(dir $(ECO_SIGNOFF_OUT))
+	signoff run signoff/arrowroot_sch_eco.toml -D results=$(ECO_RESULTS) -D base=$(FLOW_RESULTS) \
+	  --record -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_OUT)
 
 signoff-eco: eco
-	status=0; \
-	$(MAKE) --no-print-directory signoff-eco-checks || status=1; \
-	signoff run signoff/arrowroot_sch_eco.toml -D results=$(ECO_RESULTS) -D base=$(FLOW_RESULTS) \
-	  --record -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_OUT) || status=1; \
-	exit $$status
+	rm -f $(CHECKS_DIR)/eco_signoff_status.txt
+	mkdir -p $(CHECKS_DIR)
+	$(MAKE) --no-print-directory signoff-eco-checks || echo checks >> $(CHECKS_DIR)/eco_signoff_status.txt
+	$(MAKE) --no-print-directory signoff-eco-run || echo sign-off >> $(CHECKS_DIR)/eco_signoff_status.txt
+	test ! -s $(CHECKS_DIR)/eco_signoff_status.txt

@@ -27,6 +27,10 @@ export CORNERS                = slow fast
 export SLOW_LIB_FILES         = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
+# The flow closes the 850 MHz grade, whose period constraints/grade.tcl
+# reads; sign-off times the same database at 800 MHz as well
+export CORE_PERIOD_PS         = 1176
+
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
 
@@ -35,7 +39,7 @@ export MAX_ROUTING_LAYER      = M7
 # ----------------------------------------------------------------------------
 
 export SYNTH_HDL_FRONTEND     = slang
-export ABC_CLOCK_PERIOD_IN_PS = 1250
+export ABC_CLOCK_PERIOD_IN_PS = $(CORE_PERIOD_PS)
 
 # The stock full and half adder cells are slow on long carry chains, so
 # adders are mapped by ABC with the rest of the logic.

@@ -416,3 +416,6 @@ report_worst_slack -min
 report_tns -max
 report_tns -min
 report_clock_skew
+
+source $::env(PROJECT_ROOT)/flow/report_grades.tcl
+report_grades tree

@@ -26,3 +26,6 @@ report_checks -scenes slow -path_delay max -fields {fanout capacitance slew} -di
 
 report_clock_skew
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+source $::env(PROJECT_ROOT)/flow/report_grades.tcl
+report_grades finish

@@ -14,18 +14,18 @@ VIEWS_WORK := $(abspath $(VIEWS_DIR))
 
 CTS_HOOKS := flow/cts_wire_rc.tcl flow/cts_prepare.tcl flow/cts_repair.tcl flow/cts_balance.tcl \
              flow/hold_relocate.tcl \
-             flow/scan_restitch.tcl flow/spread_bus_holds.tcl
+             flow/scan_restitch.tcl flow/spread_bus_holds.tcl flow/report_grades.tcl
 
 .PHONY: cts global-route route route-repair route-fix finish gds views
 
 cts: place
 	$(STAGE) cts place $(FLOW_RESULTS)/4_cts.odb \
-	  $(CTS_HOOKS) constraints/func.sdc $(LATER_CONFIG)@Clock\ tree \
+	  $(CTS_HOOKS) constraints/func.sdc constraints/grade.tcl $(LATER_CONFIG)@Clock\ tree \
 	  -- $(LATER) do-cts
 
 global-route: cts
 	$(STAGE) global-route cts $(FLOW_RESULTS)/5_1_grt.odb \
-	  flow/route_sram_pins.tcl flow/route_spread.tcl flow/spread_bus_holds.tcl \
+	  flow/route_sram_pins.tcl flow/route_spread.tcl flow/spread_bus_holds.tcl flow/report_grades.tcl \
 	  $(LATER_CONFIG)@Global\ route \
 	  -- $(LATER) do-5_1_grt
 
@@ -44,7 +44,7 @@ route: global-route
 # finish stage reads
 route-repair: route
 	$(STAGE) route-repair route $(FLOW_RESULTS)/5_route.odb \
-	  flow/route_repair.tcl flow/route_extract.tcl \
+	  flow/route_repair.tcl flow/route_extract.tcl flow/report_grades.tcl \
 	  $(LATER_CONFIG)@Clock\ tree $(LATER_CONFIG)@Detailed\ route \
 	  -- $(LATER) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl \
 	     RUN_LOG_NAME_STEM=5_4_route_repair
@@ -54,14 +54,14 @@ route-repair: route
 # is violated, so a second run on its own result changes nothing.
 route-fix: route-repair
 	$(STAGE) route-fix route-repair $(FLOW_RESULTS)/5_route.odb \
-	  flow/route_fix.tcl flow/hold_relocate.tcl flow/route_extract.tcl \
+	  flow/route_fix.tcl flow/hold_relocate.tcl flow/route_extract.tcl flow/report_grades.tcl \
 	  $(LATER_CONFIG)@Clock\ tree $(LATER_CONFIG)@Detailed\ route \
 	  -- $(LATER) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/route_fix.tcl \
 	     RUN_LOG_NAME_STEM=5_5_route_fix
 
 finish: route-fix
 	$(STAGE) finish route-fix $(FLOW_RESULTS)/6_final.odb \
-	  flow/final_layer_rc.tcl flow/final_corners.tcl $(LATER_CONFIG)@Finish \
+	  flow/final_layer_rc.tcl flow/final_corners.tcl flow/report_grades.tcl $(LATER_CONFIG)@Finish \
 	  -- $(LATER) do-finish
 
 gds: finish

@@ -14,3 +14,7 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_spread.rpt
+
+estimate_parasitics -global_routing
+source $::env(PROJECT_ROOT)/flow/report_grades.tcl
+report_grades global-route

@@ -42,11 +42,16 @@ step() {
 signoff run signoff/arrowroot_sch.toml --only lock,design,bench,coverage,mutants \
   -j 6 --out "$log_dir/function" > "$log_dir/function.log" 2>&1 &
 function_pid=$!
+signoff run signoff/arrowroot_sch_850.toml --only lock,design,bench \
+  -j 2 --out "$log_dir/function_850" > "$log_dir/function_850.log" 2>&1 &
+function_850_pid=$!
 
 step flow make ci-flow FLOW_CORES=8
 step floorplan_check_fails make check-floorplan-fails CHECK_DATABASE="$placed"
 step early signoff run signoff/arrowroot_sch.toml --early "$placed" \
   -j 8 --out "$log_dir/early"
+step early_850 signoff run signoff/arrowroot_sch_850.toml --early "$placed" \
+  -j 8 --out "$log_dir/early_850"
 step fourstate make fourstate
 step fourstate_fails make fourstate-fails
 step slvt_share make slvt-share CHECKS_DATABASE="$placed"
@@ -60,6 +65,9 @@ step spare_cells_fails make spare-cells-fails CHECKS_DATABASE="$placed"
 wait "$function_pid"
 report function $?
 grep -E '^(PASS|FAIL|SIGNOFF)|note: survivor' "$log_dir/function.log" || true
+wait "$function_850_pid"
+report function_850 $?
+grep -E '^(PASS|FAIL|SIGNOFF)|FIGURE' "$log_dir/function_850.log" || true
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

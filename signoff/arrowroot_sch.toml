@@ -1,93 +1,22 @@
 # ----------------------------------------------------------------------------
 # arrowroot_sch.toml
-# Sign-off configuration of the base revision
+# Sign-off configuration of the base revision at 800 MHz
 # ----------------------------------------------------------------------------
 
-include = "signoff/arrowroot_sch.limits.toml"
+include = ["signoff/arrowroot_sch.limits.toml", "signoff/arrowroot_sch.common.toml"]
 design  = "design.json"
 
 # The flow's results; -D results=... judges another work area's
 [vars]
 results = "build/flow/results/asap7/arrowroot_sch/base"
 
-[files]
-synth = "$results/1_2_yosys.v"
-odb   = "$results/6_final.odb"
-gds   = "$results/6_final.gds"
-
-[[macro]]
-name  = "fakeregfile_128x64"
-model = ["tb/models/fakeregfile_128x64.v"]
-
+# CORE_PERIOD_PS selects the grade in constraints/grade.tcl
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "1250" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
-
-# Scan ports stand in the RTL with scan_out tied low; the chains are stitched
-# after placement, so the functional mode is compared with scan_en held low.
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan chains are stitched after global placement"
-
-# ----------------------------------------------------------------------------
-# Netlist structure
-# ----------------------------------------------------------------------------
-
-[[allow]]
-what   = "constant_output"
-names  = ["dep_desc[26]",
-          "dep_desc[27]",
-          "dep_desc[36]",
-          "dep_desc[37]",
-          "dep_desc[64]",
-          "dep_desc[65]",
-          "dep_desc[74]",
-          "dep_desc[75]",
-          "dep_desc[102]",
-          "dep_desc[103]",
-          "dep_desc[112]",
-          "dep_desc[113]",
-          "dep_desc[140]",
-          "dep_desc[141]",
-          "dep_desc[150]",
-          "dep_desc[151]"]
-reason = "departure lane g carries only cells that passed the lane and group checks, so its descriptors' lane-group field [27:26] and the top two bits [37:36] of the input port always equal g, and synthesis keeps no register for them"
-
-# ----------------------------------------------------------------------------
-# Clock-domain crossings
-# ----------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_core_n"]
-to     = ["u_reset_core.stage1"]
-modes  = ["func"]
-reason = "asynchronous assertion, release through the two-stage reset synchronizer of clk_core"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_ctl_n"]
-to     = ["u_reset_ctl.stage1"]
-modes  = ["func"]
-reason = "asynchronous assertion, release through the two-stage reset synchronizer of clk_ctl"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ctl_port.state[0]", "u_regs.acknowledge"]
-reason = "four-phase request and acknowledge of the control port, each a single register into a two-stage synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_ctl_port.address", "u_ctl_port.write", "u_ctl_port.write_data"]
-reason = "held by the control side from before the request rises until the acknowledge is seen, and taken by the core only on the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_regs.read_data"]
-reason = "held by the core from before the acknowledge rises until the request falls, and taken by the control side only on the synchronized acknowledge"
+vars = { CORE_PERIOD_PS = "1250" }
