@@ -69,7 +69,8 @@ register files, ``sch_clock_gate`` for ``ICGx1``, ``sch_sync`` and
 3. Clocking and resets
 ======================
 
-``clk_core`` (1.25 ns) clocks the whole block except the control side of the
+``clk_core`` (1.25 ns, or 1.176 ns in the 850 MHz grade of section 12)
+clocks the whole block except the control side of the
 control port, which runs on ``clk_ctl`` (10 ns). The clocks are asynchronous.
 Only two levels cross between them, the request and the acknowledge, each
 through a two-stage synchronizer. The address, write data and read data are
@@ -432,24 +433,25 @@ flip-flops share a leaf or a clock gate.
 ====================
 
 Every exception in the constraints is listed below with the reason that
-makes it safe. None covers a path between two registers of one clock, as
+makes it safe. Each maximum delay is one ``clk_core`` period of the grade
+(1,250 ps, or 1,176 ps at 850 MHz) in both modes. None covers a path between two registers of one clock, as
 section 9.1 explains.
 
 ==========================================  ==============================================================
 Exception                                   Reason
 ==========================================  ==============================================================
-Maximum delay 1,250 ps and no hold check    Each pin drives only the first stage of its own two-stage
+Maximum delay of one period, no hold check    Each pin drives only the first stage of its own two-stage
 from ``rst_core_n`` and ``rst_ctl_n``       synchronizer. A hold miss there can only move the sampled
                                             edge by one cycle, which the second stage absorbs and the
                                             minimum reset length covers. The sign-off crossings check
                                             confirms that each pin reaches only that chain.
-Maximum delay 1,250 ps and no hold check    The request and acknowledge levels enter two-stage
+Maximum delay of one period, no hold check    The request and acknowledge levels enter two-stage
 into the two synchronizer first stages,     synchronizers of the receiving clock. Each exception names
 from the other clock only                   the sending clock (``-from [get_clocks ...]``).
-Maximum delay 1,250 ps and no hold check    The control side holds address, write flag and write data
+Maximum delay of one period, no hold check    The control side holds address, write flag and write data
 from the held control operands to           while the request is up, and the core samples them two
 ``clk_core``                                synchronizer stages after the request level.
-Maximum delay 1,250 ps and no hold check    The core loads the read data at the edge that raises the
+Maximum delay of one period, no hold check    The core loads the read data at the edge that raises the
 from the core read data to ``clk_ctl``      acknowledge and holds it until the next access, so the
                                             control side samples it only after the acknowledge has
                                             passed its synchronizer. The testbench reads every register
@@ -609,3 +611,62 @@ Q is needed, as for every flop of this library. A spare flop cannot serve a
 gated subtree or ``clk_ctl`` in metal: its clock pin is a sink of the
 ungated ``clk_core`` tree, and moving it behind a clock gate or to the
 control clock changes the frozen clock tree and its balance.
+
+12. Speed grades
+================
+
+The block is built once and signed off at two grades, 800 MHz
+(``clk_core`` at 1.25 ns, the requirements) and 850 MHz (1.176 ns), so that
+one set of masks serves both parts. RTL, outline, macros, pins, corners,
+derates and uncertainties are the same. The flow closes the faster grade,
+and every stage after the clock tree reports both (``flow/report_grades.tcl``).
+
+============================  ==================  ==================  ===============================
+Item                          800 MHz             850 MHz             Sign-off configuration
+============================  ==================  ==================  ===============================
+``clk_core`` period           1,250 ps            1,176 ps            ``arrowroot_sch``,
+                                                                      ``arrowroot_sch_850``
+Arrival, departure budget     560 ps              527 ps
+Crossbar status budget        440 ps              414 ps
+Bus budget, in and out        625 ps              588 ps
+Configuration budget          680 ps              640 ps
+Credit budget                 500 ps              470 ps
+Scan ports of chains 0 to 7   625 ps              588 ps              half a period, functional mode
+Reset and crossing bound      1,250 ps            1,176 ps            both modes
+``clk_ctl``, shift mode       10 ns               10 ns
+Sustained throughput          3,276.8 Gb/s        3,483.0 Gb/s        bench figure
+============================  ==================  ==================  ===============================
+
+12.1 Constraints
+----------------
+
+The crossbar, line cards and cell buffer run on the core clock in either
+part, so each core port budget is the 800 MHz figure scaled by the period
+ratio 0.9408 and rounded to 1 ps. ``constraints/grade.tcl`` computes the
+period, the budgets and the bounds from ``CORE_PERIOD_PS``, and both
+``func.sdc`` and ``shift.sdc`` read it, so the grades cannot drift apart.
+Each sign-off configuration sets the variable for its modes, and the flow
+sets 1176. At 1250 the constraints are those of release 1.2 line for line
+(compared by ``write_sdc``).
+
+The shift mode keeps both clocks at 10 ns, but every reset and crossing
+bound is one core period of the grade, because the specification's limit on
+the longest ``set_max_delay`` holds in every mode. The testbench runs
+``clk_ctl`` at eight core periods, 9.408 ns at 1.176 ns, so the 850 MHz
+design file gives ``clk_ctl`` that period with a target of 10 ns, which the
+constraints keep.
+
+12.2 Detailed routing of small changes
+--------------------------------------
+
+The repair, route-fix and ECO stages change a few nets of the routed block,
+but the detailed router of this OpenROAD build cannot be limited to their
+region. ``detailed_route`` takes no region, net list or window argument
+(its options are the layers, iterations, pin access, via generation and
+distribution ones), and after an incremental global route it keeps the
+wires of unchanged nets but still analyses pin access for every instance
+and runs each optimization iteration over the whole die. In run F13 the
+route-fix stage spent 2 min 46 s in pin access and 15 to 16 min in each of
+its first iterations for 10 new cells, at 26 to 31 GB. A cell swap between
+threshold flavours keeps the layout and needs no detailed route at all, so
+late setup repair is done by swaps where they suffice (section 12.3).

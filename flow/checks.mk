@@ -147,7 +147,8 @@ clock-tree: $(CLOCK_TREE_PREREQUISITE)
 	  $(CHECK_OPENROAD) scripts/clock_tree.tcl
 
 # The check must reject the database with four hold buffers in front of the
-# rclk driver of the first SRAM, which arrives last, at SS and at FF
+# rclk driver of the first SRAM, which arrives last, at SS and at FF, and the
+# database whose busiest register leaf is driven by a delay cell
 CLOCK_TREE_LATE_PIN = g_lane\[0\]\.g_half\[0\]\.u_qtable\.u_table\.g_depth128\.u_macro/rclk
 
 clock-tree-fails: $(CLOCK_TREE_PREREQUISITE)
@@ -161,7 +162,14 @@ clock-tree-fails: $(CLOCK_TREE_PREREQUISITE)
 	  $(CHECKS_DIR)/clock_tree_bad.log
 	grep -qx 'FAIL clk_core func FF skew [0-9.]* ps is over the limit of 60 ps, earliest .*, latest $(CLOCK_TREE_LATE_PIN)' \
 	  $(CHECKS_DIR)/clock_tree_bad.log
-	@echo "clock-tree-fails: the late SRAM clock was rejected as expected"
+	if FLOW_HOME=$(FLOW_HOME) CHECK_DATABASE=$(CHECKS_DATABASE) \
+	     CHECK_MODES=func CHECK_CORNERS=SS CHECK_EDIT=tests/cases/clock_tree_leaf_weak.tcl \
+	     $(CHECK_OPENROAD) scripts/clock_tree.tcl | tee $(CHECKS_DIR)/clock_tree_weak.log; then \
+	  echo "clock-tree-fails: the weak leaf driver passed"; exit 1; \
+	fi
+	grep -q '^FAIL clk_core func SS slew [0-9.]* ps at .* is over the limit of 120 ps, [0-9]* tree pins over' \
+	  $(CHECKS_DIR)/clock_tree_weak.log
+	@echo "clock-tree-fails: the late SRAM clock and the weak leaf driver were rejected as expected"
 
 # Cell area per 10 um bin, read before detailed routing
 .PHONY: density-map

@@ -3,13 +3,20 @@
 # Clock insertion delay and skew by mode and corner
 # ----------------------------------------------------------------------------
 
-# Limits in ps, in both modes
+# Limits in ps, in both modes. slew holds at every pin of the tree:
+# buffers, gates, registers and SRAM clock pins (Design Plan, section 12.4).
 set limits {
   clk_core  SS  mean  450
   clk_core  SS  skew  100
   clk_core  FF  skew   60
   clk_ctl   SS  mean  450
   clk_ctl   SS  skew   60
+  clk_core  SS  slew  120
+  clk_core  TT  slew  120
+  clk_core  FF  slew  120
+  clk_ctl   SS  slew  120
+  clk_ctl   TT  slew  120
+  clk_ctl   FF  slew  120
 }
 
 set clocks       {clk_core clk_ctl}
@@ -103,7 +110,7 @@ if {![info exists ::env(CHECK_CORNER)]} {
     set faults 0
     foreach line $output($key) {
       if {[regexp {^CLOCK\s+\S+\s+\S+\s+\S+\s+sinks=} $line]} { incr tables }
-      if {[regexp {^(CLOCK\s+\S+\s+\S+\s+\S+\s+sinks=|GATES |SLEW |FAIL |\S+\.tcl: )} $line]} {
+      if {[regexp {^(CLOCK\s+\S+\s+\S+\s+\S+\s+sinks=|GATES |SLEW |SLEWPIN |FAIL |\S+\.tcl: )} $line]} {
         puts $line
       }
       if {[string match "FAIL *" $line]} { incr faults }
@@ -356,11 +363,18 @@ foreach clock $clocks {
 
   set worst 0.0
   set worst_pin ""
+  set pin_slews {}
   foreach name $pins {
     set slew [get_property [get_pins $name] slew_max]
+    lappend pin_slews [list $name $slew]
     if {$slew > $worst} {
       set worst $slew
       set worst_pin $name
+    }
+  }
+  if {[info exists ::env(CHECK_SLEW_LIST)]} {
+    foreach entry [lrange [lsort -real -decreasing -index 1 $pin_slews] 0 $::env(CHECK_SLEW_LIST)] {
+      puts [format "SLEWPIN %-8s %s %6.1f %s" $clock $corner [lindex $entry 1] [string map {\\ {}} [lindex $entry 0]]]
     }
   }
 
@@ -383,6 +397,14 @@ foreach clock $clocks {
     if {$figure eq "skew" && $skew > $limit} {
       fail [format "%s skew %.1f ps is over the limit of %s ps, earliest %s, latest %s" \
               $what $skew $limit $earliest $latest]
+    }
+    if {$figure eq "slew" && $worst > $limit} {
+      set over 0
+      foreach entry $pin_slews {
+        if {[lindex $entry 1] > $limit} { incr over }
+      }
+      fail [format "%s slew %.1f ps at %s is over the limit of %s ps, %d tree pins over" \
+              $what $worst [string map {\\ {}} $worst_pin] $limit $over]
     }
   }
 }
