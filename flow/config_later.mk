@@ -106,6 +106,23 @@ export ROUTE_REPAIR_SETUP_MARGIN = 10
 export ROUTE_REPAIR_HOLD_MARGIN  = 10
 
 # ----------------------------------------------------------------------------
+# Routed repair
+# ----------------------------------------------------------------------------
+
+# Threshold swaps keep every wire, so the repair and route-fix stages swap
+# first and buffer only what is still short. The base keeps SLVT at or
+# below 30% (plan, section 9), so the swaps stop at 28%.
+export VT_SLVT_LIMIT          = 28
+
+# The route-fix stage swaps up to this setup slack at the flow's period,
+# above the detailed router's spread of about 5 ps between runs
+export ROUTE_FIX_SETUP_TARGET = 8
+
+# Clock nets over this transition at SS get a larger driver in the repair
+# stage, 10 ps under the tree limit of 120 ps (plan, section 12.4)
+export CLOCK_SLEW_TARGET      = 110
+
+# ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------
 

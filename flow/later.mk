@@ -45,7 +45,9 @@ route: global-route
 route-repair: route
 	$(STAGE) route-repair route $(FLOW_RESULTS)/5_route.odb \
 	  flow/route_repair.tcl flow/route_extract.tcl flow/report_grades.tcl \
-	  $(LATER_CONFIG)@Clock\ tree $(LATER_CONFIG)@Detailed\ route \
+	  flow/hold_repair.tcl flow/hold_relocate.tcl flow/vt_assign.tcl flow/clock_slew.tcl \
+	  constraints/func.sdc constraints/grade.tcl \
+	  $(LATER_CONFIG)@Clock\ tree $(LATER_CONFIG)@Detailed\ route $(LATER_CONFIG)@Routed\ repair \
 	  -- $(LATER) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl \
 	     RUN_LOG_NAME_STEM=5_4_route_repair
 
@@ -55,7 +57,8 @@ route-repair: route
 route-fix: route-repair
 	$(STAGE) route-fix route-repair $(FLOW_RESULTS)/5_route.odb \
 	  flow/route_fix.tcl flow/hold_relocate.tcl flow/route_extract.tcl flow/report_grades.tcl \
-	  $(LATER_CONFIG)@Clock\ tree $(LATER_CONFIG)@Detailed\ route \
+	  flow/hold_repair.tcl flow/vt_assign.tcl constraints/func.sdc constraints/grade.tcl \
+	  $(LATER_CONFIG)@Clock\ tree $(LATER_CONFIG)@Detailed\ route $(LATER_CONFIG)@Routed\ repair \
 	  -- $(LATER) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/route_fix.tcl \
 	     RUN_LOG_NAME_STEM=5_5_route_fix
 

@@ -4,12 +4,14 @@
 # ----------------------------------------------------------------------------
 
 # Reads the repair stage's database (5_route) and its extracted parasitics.
-# With no setup, hold, slew or capacitance violation it changes nothing.
+# With setup at or above ROUTE_FIX_SETUP_TARGET and no hold, slew or
+# capacitance violation it changes nothing.
 # Otherwise it repairs only what is violated, with every net's extracted
 # parasitics, places only the new cells, unroutes only the nets whose pins
 # changed, routes them, writes 5_route again and extracts it again, so a
 # second run on its own result changes nothing. Its hold repair keeps the
-# setup margin, so it puts no delay cell on a setup-critical D input.
+# setup margin at 800 MHz and puts no delay cell on the D input of a worst
+# setup endpoint (hold_repair.tcl).
 #
 # The repair stage estimates a net that its design repair splits with the
 # parasitics of the whole net from before the split. In run F13 a slew
@@ -19,10 +21,10 @@
 # extracted.
 #
 # The stage also counts the hold delay cells on the D inputs of the worst
-# setup endpoints, for the run records. Moving them to the short branch
-# here (hold_relocate.tcl) stopped the incremental global route with
-# GRT-0703 on the first removed cell's net, so it is not done on the
-# routed database.
+# setup endpoints, for the run records. Cells that are already there are
+# left in place: taking them out with remove_buffers under the incremental
+# global route stopped with GRT-0703 (no routing segment at the removed
+# cell's pin).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -90,36 +92,25 @@ if {![file exists $spef]} {
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
+
+# Constraints at the flow's grade on the routed tree, as in the repair stage
+source $::env(PROJECT_ROOT)/flow/hold_repair.tcl
+hold_repair::grade $::env(CORE_PERIOD_PS)
+
 repair_note "input $::env(RESULTS_DIR)/5_route.odb"
 repair_state "repaired route, before"
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
-# Hold delay cells on D of the worst setup endpoints, counted only
-source $::env(PROJECT_ROOT)/flow/hold_relocate.tcl
-
-# Hold delay cells on D among the worst setup endpoints, without a change
-proc hold_relocate::count {endpoints} {
-  set all {}
-  foreach path [find_timing_paths -path_delay max -scenes slow \
-                  -group_path_count [expr {4 * $endpoints}] -endpoint_path_count 1] {
-    lappend all [list [get_property $path slack] $path]
-  }
-  set count 0
-  foreach entry [lrange [lsort -real -index 0 $all] 0 [expr {$endpoints - 1}]] {
-    if {[delay_cell_on [get_property [lindex $entry 1] endpoint]] ne ""} { incr count }
-  }
-  return $count
-}
-
 set setup_before [repair_slack max]
 set hold_before [repair_slack min]
 set slew_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-set on_d [hold_relocate::count $::env(HOLD_RELOCATE_ENDPOINTS)]
+set on_d [hold_repair::count_on_d $::env(HOLD_RELOCATE_ENDPOINTS)]
 repair_note [format "%-40s %6d" "hold delay cells on D of the worst $::env(HOLD_RELOCATE_ENDPOINTS)" $on_d]
-if {$setup_before >= 0 && $hold_before >= 0 && !$slew_before} {
-  repair_note "no violation: 5_route is kept as it is"
+set setup_target $::env(ROUTE_FIX_SETUP_TARGET)
+if {$setup_before >= $setup_target && $hold_before >= 0 && !$slew_before} {
+  repair_note "setup at or above $setup_target ps, no other violation: 5_route is kept as it is"
   close $report
   exit 0
 }
@@ -159,6 +150,23 @@ foreach net [$block getNets] {
   dict set nets_before [$net getName] [repair_net_pins $net]
 }
 
+# Every net whose pins changed gets a placement estimate before hold
+# repair, since the resizer would time a net that it has split with the
+# extracted parasitics of the whole net
+proc repair_estimate_changed {block nets_before} {
+  set count 0
+  est::set_parasitics_src placement
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [repair_net_pins $net]} continue
+    est::estimate_parasitic_net [sta::find_net $name]
+    incr count
+  }
+  est::set_parasitics_src detailed_routing
+  return $count
+}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -172,22 +180,32 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 # The delay cells count as buffers, and the first run of this stage (F10)
 # let design repair take HB1xp67 for 31 of its 37 long-wire buffers, up to
 # 154 ps each at SS; once routed, setup fell from -18.7 to -95.1 ps. They
-# are freed for hold repair alone. Hold repair may not spend setup slack
-# either: before repair every corner already met hold (+1.6 ps at FF).
-# Only what is violated: design repair for slew or capacitance, setup
-# repair for a setup miss, hold repair (within setup slack) for a hold miss
+# are freed for hold repair alone. Only what is violated is repaired:
+# design repair for slew or capacitance, setup repair for a setup miss and
+# hold repair for a hold miss, which includes one that a net split by
+# design repair brings.
 if {$slew_before} {
   repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 }
-if {$setup_before < 0} {
+# Threshold swaps up to the target keep every wire; buffering follows
+# only for a setup miss that they leave
+if {$setup_before < $setup_target} {
+  source $::env(PROJECT_ROOT)/flow/vt_assign.tcl
+  set vt_assign::estimate {}
+  vt_assign::run $setup_target $::env(VT_SLVT_LIMIT)
+}
+if {[repair_slack max] < 0} {
   repair_timing -verbose -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -skip_pin_swap
 }
-if {$hold_before < 0} {
+repair_note [format "%-40s %6d" "nets estimated before hold repair" \
+  [repair_estimate_changed $block $nets_before]]
+if {[repair_slack min] < 0} {
   if {[env_var_exists_and_non_empty HOLD_DELAY_CELLS]} {
     unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
   }
-  repair_timing -verbose -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) \
-    -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN)
+  set hold_missed [hold_repair::repair $::env(HOLD_RELOCATE_ENDPOINTS) \
+    $::env(ROUTE_REPAIR_SETUP_MARGIN) $::env(ROUTE_REPAIR_HOLD_MARGIN) -verbose]
+  repair_note [format "%-40s %6d" "barred endpoints under the hold margin" [llength $hold_missed]]
 }
 
 # ----------------------------------------------------------------------------
@@ -345,25 +363,31 @@ proc repair_window_nets {block} {
   return $nets
 }
 
-set window_nets [repair_window_nets $block]
-foreach net $window_nets {
-  repair_note "wire ends on a pin at a cell line: [$net getName]"
-  odb::dbWire_destroy [$net getWire]
-}
-repair_note [format "%-40s %6d" "nets routed again for a pin at a cell line" [llength $window_nets]]
+# With threshold swaps alone no net lost its wires, and the whole-die
+# detailed route (40 min in F13) is left out
+if {$unrouted || $new_nets} {
+  set window_nets [repair_window_nets $block]
+  foreach net $window_nets {
+    repair_note "wire ends on a pin at a cell line: [$net getName]"
+    odb::dbWire_destroy [$net getWire]
+  }
+  repair_note [format "%-40s %6d" "nets routed again for a pin at a cell line" [llength $window_nets]]
 
-set route_args [concat \
-  [list -output_drc $::env(REPORTS_DIR)/5_route_drc_fix.rpt \
-        -output_maze $::env(RESULTS_DIR)/maze_fix.log] \
-  $::env(DETAILED_ROUTE_ARGS)]
-detailed_route {*}$route_args
-
-set antenna_rounds 0
-while {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [check_antennas]
-       && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas
+  set route_args [concat \
+    [list -output_drc $::env(REPORTS_DIR)/5_route_drc_fix.rpt \
+          -output_maze $::env(RESULTS_DIR)/maze_fix.log] \
+    $::env(DETAILED_ROUTE_ARGS)]
   detailed_route {*}$route_args
-  incr antenna_rounds
+
+  set antenna_rounds 0
+  while {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [check_antennas]
+         && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr antenna_rounds
+  }
+} else {
+  repair_note "no net to route: threshold swaps only"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/route_fix_antennas.log
 if {![design_is_routed]} {

@@ -72,7 +72,18 @@ proc repair_state {title} {
 }
 
 repair_parasitics $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_3_fillcell.spef
+
+# The constraints are read again at the flow's grade, so that the port
+# budgets refer to the routed tree and a database built at another period
+# is timed at this one
+source $::env(PROJECT_ROOT)/flow/hold_repair.tcl
+hold_repair::grade $::env(CORE_PERIOD_PS)
+
 repair_note "input $::env(RESULTS_DIR)/5_3_fillcell.odb"
+set flow_period $::env(CORE_PERIOD_PS)
+hold_repair::grade $hold_repair::bound_period
+repair_state "before, at $hold_repair::bound_period ps"
+hold_repair::grade $flow_period
 repair_state "routed, before repair"
 report_worst_slack -max
 report_worst_slack -min
@@ -113,6 +124,25 @@ foreach net [$block getNets] {
   dict set nets_before [$net getName] [repair_net_pins $net]
 }
 
+# The resizer times a net that it has split with the extracted parasitics
+# of the whole net from before the split. In F13 the scan link from the QN
+# of u_match.g_grant[9].grant_q[10] then ran 10 ps faster than read, and
+# missed hold by 8.4 ps once extracted. Every net whose pins changed gets a
+# placement estimate instead, before hold repair and before the report.
+proc repair_estimate_changed {block nets_before} {
+  set count 0
+  est::set_parasitics_src placement
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [repair_net_pins $net]} continue
+    est::estimate_parasitic_net [sta::find_net $name]
+    incr count
+  }
+  est::set_parasitics_src detailed_routing
+  return $count
+}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -126,14 +156,36 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 # The delay cells count as buffers, and the first run of this stage (F10)
 # let design repair take HB1xp67 for 31 of its 37 long-wire buffers, up to
 # 154 ps each at SS; once routed, setup fell from -18.7 to -95.1 ps. They
-# are freed for hold repair alone. Hold repair may not spend setup slack
-# either: before repair every corner already met hold (+1.6 ps at FF).
+# are freed for hold repair alone.
+# Clock nets over the tree transition target get larger drivers
+source $::env(PROJECT_ROOT)/flow/clock_slew.tcl
+set clock_resized [clock_slew::repair $::env(CLOCK_SLEW_TARGET)]
+repair_note [format "%-40s %6d" "clock drivers upsized" [llength $clock_resized]]
+
 repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+# Threshold swaps first, since they keep every wire; the parasitics stay
+# the extracted ones, so the step must not estimate them again
+source $::env(PROJECT_ROOT)/flow/vt_assign.tcl
+set vt_assign::estimate {}
+vt_assign::run $::env(ROUTE_REPAIR_SETUP_MARGIN) $::env(VT_SLVT_LIMIT)
+
 repair_timing -verbose -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -skip_pin_swap
 if {[env_var_exists_and_non_empty HOLD_DELAY_CELLS]} {
   unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 }
-repair_timing -verbose -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN)
+
+# Hold repair spends setup slack only down to the margin at 800 MHz, and
+# keeps its cells off the D inputs of the worst setup endpoints
+# (hold_repair.tcl). With no margin in F13 it put 18 delay cells on them,
+# a 112 ps HB4xp67 on the worst (u_request.g_row[26].snapshot_row[19]).
+repair_note [format "%-40s %6d" "nets estimated before hold repair" \
+  [repair_estimate_changed $block $nets_before]]
+repair_note [format "%-40s %6d" "hold delay cells on D of the worst $::env(HOLD_RELOCATE_ENDPOINTS)" \
+  [hold_repair::count_on_d $::env(HOLD_RELOCATE_ENDPOINTS)]]
+set hold_missed [hold_repair::repair $::env(HOLD_RELOCATE_ENDPOINTS) \
+  $::env(ROUTE_REPAIR_SETUP_MARGIN) $::env(ROUTE_REPAIR_HOLD_MARGIN) -verbose]
+repair_note [format "%-40s %6d" "barred endpoints under the hold margin" [llength $hold_missed]]
 
 # ----------------------------------------------------------------------------
 # Legalize only the new and resized cells
@@ -225,6 +277,62 @@ set fillers [lsearch -all -inline $::env(FILL_CELLS) FILLER*]
 filler_placement $fillers
 check_placement
 global_connect
+
+# ----------------------------------------------------------------------------
+# Repair without the route
+# ----------------------------------------------------------------------------
+
+# With ROUTE_REPAIR_STOP_BEFORE_ROUTE set the stage ends here, without the
+# detailed route (40 min and 30 GB at 12 threads in F13) and without
+# writing 5_route. The changed nets lose their extracted parasitics for a
+# placement estimate, and timing is reported at the flow's period and at
+# bound_period.
+if {[env_var_exists_and_non_empty ROUTE_REPAIR_STOP_BEFORE_ROUTE]
+    && $::env(ROUTE_REPAIR_STOP_BEFORE_ROUTE)} {
+  repair_note [format "%-40s %6d" "nets estimated after repair" \
+    [repair_estimate_changed $block $nets_before]]
+  set hold_cells 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $cells_before [$inst getName]]
+        && [string match HB* [[$inst getMaster] getName]]} {
+      incr hold_cells
+    }
+  }
+  repair_note [format "%-40s %6d" "hold delay cells added" $hold_cells]
+  set unguided 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [$net getITermCount] < 2} continue
+    if {![llength [$net getGuides]]} { incr unguided }
+  }
+  repair_note [format "%-40s %6d" "unrouted nets without route guides" $unguided]
+
+  proc repair_worst_hold {} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay min -scenes fast] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < [lindex $worst 0]} {
+        set worst [list $slack [get_full_name [get_property $path startpoint]] \
+          [get_full_name [get_property $path endpoint]]]
+      }
+    }
+    repair_note [format "  worst hold %+.1f ps from %s to %s" {*}$worst]
+  }
+  set flow_period $::env(CORE_PERIOD_PS)
+  foreach period [list $flow_period $hold_repair::bound_period $flow_period] {
+    hold_repair::grade $period
+    repair_state "repaired, at $period ps"
+    repair_worst_hold
+    set on_d [hold_repair::cells_on_d $::env(HOLD_RELOCATE_ENDPOINTS)]
+    set added_on_d {}
+    foreach name $on_d {
+      if {![dict exists $cells_before $name]} { lappend added_on_d $name }
+    }
+    repair_note [format "  hold delay cells on D of the worst %d: %d, %d of them added here %s" \
+      $::env(HOLD_RELOCATE_ENDPOINTS) [llength $on_d] [llength $added_on_d] $added_on_d]
+  }
+  close $report
+  exit 0
+}
 
 # ----------------------------------------------------------------------------
 # Detailed route of what changed
