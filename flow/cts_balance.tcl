@@ -15,31 +15,18 @@
 # the gate's CLK pin.
 #
 # The target is the free registers' mean, or later where a gate's
-# registers cannot reach their own goal from the earliest point of the
-# gate tree within CTS_BALANCE_DISTANCE, the root net and the buffers'
-# outputs included. A gate's goal is the target plus its offset from
-# CTS_BALANCE_OFFSETS, so that the two halves of the matcher loop can
-# borrow from each other. Gates later than their goal move to the latest
-# point from which they meet it. Every group then gets a chain of buffers
-# in front of its start pin, at that pin, so that its registers' mean
-# meets its goal. A chain changes only its own group's arrival, so the
-# rounds after the first change chains only.
-#
-# In run F13 the stage and pointer gates (320 and 1,312 registers, 226 and
-# 214 ps from CLK to their registers) found no point earlier than the
-# first level of the gate tree, so the target rose from 318.6 to 407.0 ps
-# and 211 chain buffers, three of them in front of the free registers,
-# padded every other group to them. On the 1176 ps placement they take
-# the output of the gate tree's top buffer, and the target fell from
-# 398.2 to 357.5 ps with 21 chain buffers instead of 174.
+# registers cannot come earlier: a gate later than the target is tapped
+# at the earliest point of the free tree within CTS_BALANCE_DISTANCE, and
+# the target is the latest mean that such taps allow. Every group then gets
+# a chain of buffers in front of its start pin, at that pin, so that its
+# registers' mean meets the target. A chain changes only its own group's
+# arrival, so the rounds after the first change chains only.
 #
 # Settings (environment):
 #   CTS_BALANCE_BUFFER     master of the chain buffers
-#   CTS_BALANCE_TOLERANCE  ps a group's mean may differ from its goal
+#   CTS_BALANCE_TOLERANCE  ps a group's mean may differ from the target
 #   CTS_BALANCE_STEP       ps of one chain buffer, before it is measured
 #   CTS_BALANCE_DISTANCE   um from a late gate to the point of a new tap
-#   CTS_BALANCE_OFFSETS    gate name patterns and their offsets in ps from
-#                          the target, the first match counting (optional)
 
 namespace eval cts_balance {
   variable block [ord::get_db_block]
@@ -48,14 +35,6 @@ namespace eval cts_balance {
   variable tolerance $::env(CTS_BALANCE_TOLERANCE)
   variable chain_count 0
   variable distance_limit [expr {$::env(CTS_BALANCE_DISTANCE) * $dbu}]
-  variable offsets {}
-  variable move_limit 8
-  if {[info exists ::env(CTS_BALANCE_OFFSETS)]} {
-    set offsets $::env(CTS_BALANCE_OFFSETS)
-  }
-  if {[llength $offsets] % 2} {
-    error "cts_balance.tcl: CTS_BALANCE_OFFSETS needs pairs of pattern and ps"
-  }
   if {$master eq "NULL"} {
     error "cts_balance.tcl: no master $::env(CTS_BALANCE_BUFFER)"
   }
@@ -275,84 +254,9 @@ proc cts_balance::below_buffer {inst} {
   return [list $registers $gated $nets]
 }
 
-# Offset of a gate's goal from the target, from the first pattern that
-# matches its name
-proc cts_balance::offset_of {name} {
-  variable offsets
-  foreach {pattern value} $offsets {
-    if {[string match $pattern $name]} { return $value }
-  }
-  return 0.0
-}
-
-# Points for new taps: the pins of the tree's nets outside the free
-# registers' trees and the chains, drivers included, whose arrival a new
-# load barely changes
-proc cts_balance::tap_points {tree free_nets} {
-  set points {}
-  dict for {net_name entry} [dict get $tree nets] {
-    lassign $entry tree_net driver
-    if {$driver eq "port"} continue
-    if {[dict exists $free_nets $net_name]} continue
-    if {[string match cts_balance_* [[$driver getInst] getName]]} continue
-    foreach iterm [$tree_net getITerms] {
-      set inst [$iterm getInst]
-      if {[string match clkload* [$inst getName]]} continue
-      lappend points [list $tree_net [arrival $iterm] {*}[centre $inst]]
-    }
-  }
-  return $points
-}
-
-proc cts_balance::earliest_point {points x y limit} {
-  set best ""
-  foreach point $points {
-    lassign $point point_net point_arrival px py
-    if {abs($px - $x) + abs($py - $y) > $limit} continue
-    if {$best eq "" || $point_arrival < [lindex $best 1]} {
-      set best [list $point_net $point_arrival]
-    }
-  }
-  return $best
-}
-
-# Latest point near (x, y) from which a subtree of this delay meets goal
-proc cts_balance::latest_point {points x y limit delay goal} {
-  set best ""
-  foreach point $points {
-    lassign $point point_net point_arrival px py
-    if {abs($px - $x) + abs($py - $y) > $limit} continue
-    if {$point_arrival + $delay > $goal} continue
-    if {$best eq "" || $point_arrival > [lindex $best 1]} {
-      set best [list $point_net $point_arrival]
-    }
-  }
-  return $best
-}
-
-# New tap of a late gate: net, arrival there and feed buffers. A large
-# subtree may take a point beyond CTS_BALANCE_DISTANCE, up to twice as far,
-# when no nearer one meets the goal, and then through one chain buffer at
-# the gate, so that the long wire does not reach its CLK pin.
-proc cts_balance::new_tap {points pin delay goal step far} {
-  variable distance_limit
-  lassign [centre [$pin getInst]] x y
-  set far_limit [expr {$far ? 2 * $distance_limit : $distance_limit}]
-  set best [latest_point $points $x $y $distance_limit $delay $goal]
-  if {$best ne ""} { return [list {*}$best 0] }
-  set best [latest_point $points $x $y $far_limit [expr {$delay + $step}] $goal]
-  if {$best ne "" && $far} { return [list {*}$best 1] }
-  set near [earliest_point $points $x $y $distance_limit]
-  set distant [earliest_point $points $x $y $far_limit]
-  if {$far && $distant ne "" && ($near eq "" || [lindex $distant 1] + $step < [lindex $near 1])} {
-    return [list {*}$distant 1]
-  }
-  if {$near ne ""} { return [list {*}$near 0] }
-  return ""
-}
-
 proc cts_balance::run {port_name rounds} {
   variable tolerance
+  variable distance_limit
   variable dbu
   variable block
 
@@ -371,7 +275,7 @@ proc cts_balance::run {port_name rounds} {
     set net [output_net $inst]
   }
 
-  # Groups: name, start pin, registers, whether a gate starts it
+  # Groups: name, start pin, registers
   set groups {}
   set free_nets [dict create]
   foreach iterm $loads {
@@ -396,6 +300,8 @@ proc cts_balance::run {port_name rounds} {
   estimate_parasitics -placement
   set step $::env(CTS_BALANCE_STEP)
 
+  # Target: the free registers' mean, or the earliest mean that the latest
+  # gate can reach from a point of the free tree near it
   set free_sum 0.0
   set free_count 0
   foreach group $groups {
@@ -404,161 +310,132 @@ proc cts_balance::run {port_name rounds} {
     foreach iterm $registers { set free_sum [expr {$free_sum + [arrival $iterm]}] }
     incr free_count [llength $registers]
   }
-  set free_mean [expr {$free_sum / $free_count}]
+  set target [expr {$free_sum / $free_count}]
   puts [format "Clock balance %s: %d free registers at a mean of %.1f ps, %d gates" \
-    $port_name $free_count $free_mean [expr {[llength $groups] - 1}]]
+    $port_name $free_count $target [expr {[llength $groups] - 1}]]
 
-  # Target: the free registers' mean, or later where a gate cannot reach its
-  # goal. Gates of more than 64 registers may take a new tap anywhere in the
-  # gate tree, the root net included. Of the small gates only the eight
-  # latest may move, and only within the branches: in a trial
-  # that re-tapped 81 gates on the first-level nets and the root net, the
-  # added wire slowed the whole tree (free registers included) by 45 ps.
-  variable move_limit
-  set all_points [tap_points $tree $free_nets]
-  set branch_points [lmap point $all_points {
-    if {[lindex $point 0] eq $net} continue
-    set point
-  }]
-  set target $free_mean
-  set limit_name "the free registers"
-  set delays [dict create]
-  set movable [dict create]
-  set small {}
-  foreach group $groups {
-    lassign $group name pin registers is_gate
-    if {!$is_gate} continue
-    set mean [mean_arrival $registers]
-    set delay [expr {$mean - [arrival $pin]}]
-    dict set delays $name $delay
-    set large [expr {[llength $registers] > 64}]
-    set points $branch_points
-    if {$large} { set points $all_points }
-    set earliest $mean
-    set tap [new_tap $points $pin $delay -1e9 $step $large]
-    if {$tap ne ""} {
-      lassign $tap point_net point_arrival feeds
-      set earliest [expr {min($mean, $point_arrival + $feeds * $step + $delay)}]
-    }
-    set offset [offset_of $name]
-    if {$large} {
-      dict set movable $name 1
-      set need [expr {$earliest - $offset}]
-      if {$need > $target} {
-        set target $need
-        set limit_name $name
-      }
-    } else {
-      lappend small [list $name [expr {$mean - $offset}] [expr {$earliest - $offset}]]
-    }
-  }
-  set moves 0
-  foreach entry [lsort -real -decreasing -index 1 $small] {
-    lassign $entry name need earliest
-    if {$moves < $move_limit && $earliest < $need - $tolerance} {
-      dict set movable $name 1
-      set need $earliest
-      incr moves
-    }
-    if {$need > $target} {
-      set target $need
-      set limit_name $name
-    }
-  }
-  puts [format "Clock balance %s: target %.1f ps, set by %s" $port_name $target $limit_name]
-
-  # Gates later than their goal move to the latest point near them from
-  # which they meet it. The second pass takes the subtree delay measured on
-  # the new tap.
+  # Two passes: a gate that a new tap left late gets another one, from its
+  # subtree delay as measured on the new tap
   set taps_moved 0
-  set fed [dict create]
   for {set pass 0} {$pass < 2} {incr pass} {
-    set moved 0
-    foreach group $groups {
-      lassign $group name pin registers is_gate
-      if {![dict exists $movable $name]} continue
-      set goal [expr {$target + [offset_of $name]}]
-      set mean [mean_arrival $registers]
-      if {$mean <= $goal + $tolerance} continue
-      if {[llength [chain_of $pin]]} continue
-      set large [expr {[llength $registers] > 64}]
-      set points $branch_points
-      if {$large} { set points $all_points }
-      set delay [expr {$pass ? $mean - [arrival $pin] : [dict get $delays $name]}]
-      set tap [new_tap $points $pin $delay [expr {$goal + $tolerance / 2.0}] $step $large]
-      if {$tap eq ""} continue
-      lassign $tap point_net point_arrival feeds
-      if {$point_net eq [$pin getNet]} continue
-      connect $pin $point_net $feeds
-      if {$feeds} { dict set fed $name $feeds }
-      incr moved
-      puts [format "  %-48s %+6.1f ps, tapped at %.1f ps on %s%s" $name [expr {$mean - $goal}] \
-        $point_arrival [$point_net getName] [expr {$feeds ? " through a feed buffer" : ""}]]
-    }
-    if {!$moved} break
-    incr taps_moved $moved
-    estimate_parasitics -placement
-  }
-
-  for {set round 0} {$round <= $rounds} {incr round} {
-    set worst 0.0
-    set changes {}
-    set listing {}
-    foreach group $groups {
-      lassign $group name pin registers is_gate
-      set goal [expr {$is_gate ? $target + [offset_of $name] : $target}]
-      set error [expr {[mean_arrival $registers] - $goal}]
-      lappend listing [list $name $error]
-      if {abs($error) > abs($worst)} { set worst $error }
-      if {abs($error) > $tolerance} {
-        lappend changes [list $name $pin $error]
+    # Points for new taps: load pins of the tree's nets outside the free
+    # registers' trees, whose chains would move them
+    set points {}
+    dict for {net_name entry} [dict get $tree nets] {
+      lassign $entry tree_net driver
+      if {$driver eq "port"} continue
+      if {[dict exists $free_nets $net_name]} continue
+      if {[string match cts_balance_* [[$driver getInst] getName]]} continue
+      foreach iterm [$tree_net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match clkload* [$inst getName]]} continue
+        lappend points [list $tree_net [arrival $iterm] {*}[centre $inst]]
       }
     }
-    foreach line [lsort -real -index 1 $listing] { puts [format "    %-48s %+6.1f ps" {*}$line] }
-    puts [format "  round %d: %d groups off their goal by more than %.0f ps, worst %+.1f ps" \
-      $round [llength $changes] $tolerance $worst]
-    if {![llength $changes] || $round == $rounds} break
-
-    set changed 0
-    foreach change $changes {
-      lassign $change name pin error
-      set chain [chain_of $pin]
-      set least [expr {[dict exists $fed $name] ? [dict get $fed $name] : 0}]
-      set count [expr {max($least, [llength $chain] + round(-$error / $step))}]
-      if {$count == [llength $chain]} continue
-      connect $pin [tap_of $pin] $count
-      incr changed
-      puts [format "  %-48s %+6.1f ps, chain %d -> %d buffers" $name $error [llength $chain] $count]
+    set earliest {}
+    foreach group $groups {
+      lassign $group name pin registers is_gate
+      if {!$is_gate} continue
+      set mean [mean_arrival $registers]
+      if {$mean <= $target + $tolerance} continue
+      set delay [expr {$mean - [arrival $pin]}]
+      lassign [centre [$pin getInst]] x y
+      set best ""
+      foreach point $points {
+        lassign $point point_net point_arrival px py
+        if {abs($px - $x) + abs($py - $y) > $distance_limit} continue
+        if {$best eq "" || $point_arrival < [lindex $best 1]} {
+          set best [list $point_net $point_arrival]
+        }
+      }
+      if {$best eq ""} continue
+      dict set earliest $name [list {*}$best $delay $mean $x $y]
     }
-    if {!$changed} break
-    estimate_parasitics -placement
-
-    # Chain buffer delay from the chains now in place
-    set sum 0.0
-    set n 0
-    foreach inst [$block getInsts] {
-      if {![string match cts_balance_* [$inst getName]]} continue
-      set sum [expr {$sum + [arrival [$inst findITerm Y]] - [arrival [$inst findITerm A]]}]
-      incr n
+    if {$pass == 0} {
+    set late_target $target
+    dict for {name entry} $earliest {
+      lassign $entry point_net point_arrival delay mean x y
+      set reach [expr {min($mean, $point_arrival + $delay)}]
+      if {$reach > $late_target} { set late_target $reach }
     }
-    if {$n} { set step [expr {$sum / $n}] }
-    puts [format "  chain buffer delay %.1f ps" $step]
-  }
-
-  # Register arrival by gate kind
-  set kinds [dict create]
-  foreach group $groups {
-    lassign $group name pin registers is_gate
-    set kind free
-    if {$is_gate} { regsub -all {\\\[[0-9]+\\\]} $name {[*]} kind }
-    foreach iterm $registers {
-      dict lappend kinds $kind [arrival $iterm]
+    if {$late_target > $target} {
+      puts [format "Clock balance %s: target %.1f ps, set by the latest gate that a new tap reaches" \
+        $port_name $late_target]
     }
-  }
-  dict for {kind values} $kinds {
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    puts [format "  %-48s %5d registers, mean %6.1f ps, %6.1f to %6.1f ps" $kind [llength $values] \
-      $mean [lindex [lsort -real $values] 0] [lindex [lsort -real $values] end]]
+    set target $late_target
+    }
+
+    # Gates still late against the target move to the latest point near them
+    # from which they can meet it; the chains below set them exactly
+    foreach group $groups {
+      lassign $group name pin registers is_gate
+      if {![dict exists $earliest $name]} continue
+      lassign [dict get $earliest $name] point_net point_arrival delay mean x y
+      if {$mean <= $target + $tolerance} continue
+      if {[llength [chain_of $pin]]} continue
+      set best ""
+      foreach point $points {
+        lassign $point candidate candidate_arrival px py
+        if {abs($px - $x) + abs($py - $y) > $distance_limit} continue
+        if {$candidate_arrival + $delay > $target + $tolerance / 2.0} continue
+        if {$best eq "" || $candidate_arrival > [lindex $best 1]} {
+          set best [list $candidate $candidate_arrival]
+        }
+      }
+      if {$best eq ""} { set best [list $point_net $point_arrival] }
+      lassign $best point_net point_arrival
+      connect $pin $point_net 0
+      incr taps_moved
+      puts [format "  %-48s %+6.1f ps, tapped at %.1f ps" $name [expr {$mean - $target}] $point_arrival]
+    }
+    if {$taps_moved} { estimate_parasitics -placement }
+
+    for {set round 0} {$round <= $rounds} {incr round} {
+      set worst 0.0
+      set changes {}
+      set listing {}
+      foreach group $groups {
+        lassign $group name pin registers is_gate
+        set mean [mean_arrival $registers]
+        set error [expr {$mean - $target}]
+        lappend listing [list $name $error]
+        if {abs($error) > abs($worst)} { set worst $error }
+        if {abs($error) > $tolerance} {
+          lappend changes [list $name $pin $error]
+        }
+      }
+      if {1} {
+        foreach line [lsort -real -index 1 $listing] { puts [format "    %-48s %+6.1f ps" {*}$line] }
+      }
+      puts [format "  round %d: %d groups off by more than %.0f ps, worst %+.1f ps" \
+        $round [llength $changes] $tolerance $worst]
+      if {![llength $changes] || $round == $rounds} break
+
+      set changed 0
+      foreach change $changes {
+        lassign $change name pin error
+        set chain [chain_of $pin]
+        set count [expr {max(0, [llength $chain] + round(-$error / $step))}]
+        if {$count == [llength $chain]} continue
+        connect $pin [tap_of $pin] $count
+        incr changed
+        puts [format "  %-48s %+6.1f ps, chain %d -> %d buffers" $name $error [llength $chain] $count]
+      }
+      if {!$changed} break
+      estimate_parasitics -placement
+
+      # Chain buffer delay from the chains now in place
+      set sum 0.0
+      set n 0
+      foreach inst [$block getInsts] {
+        if {![string match cts_balance_* [$inst getName]]} continue
+        set sum [expr {$sum + [arrival [$inst findITerm Y]] - [arrival [$inst findITerm A]]}]
+        incr n
+      }
+      if {$n} { set step [expr {$sum / $n}] }
+      puts [format "  chain buffer delay %.1f ps" $step]
+    }
   }
 
   set chain_buffers 0
