@@ -137,10 +137,11 @@ section 3.3.
 =================  =====  ======================================================
 Pin                Edge   Requirement
 =================  =====  ======================================================
-``clk_core``       south  1.25 ns, 40 ps setup and 8 ps hold uncertainty
+``clk_core``       south  1.25 ns (800 MHz) or 1.176 ns (850 MHz), 40 ps setup
+                          and 8 ps hold uncertainty
 ``clk_ctl``        north  10 ns, asynchronous to ``clk_core``, same uncertainty
 ``rst_core_n``     south  Active low, held low for at least 48 ``clk_core``
-                          cycles (60 ns)
+                          cycles (60 ns, or 56.4 ns at 850 MHz)
 ``rst_ctl_n``      north  Active low, held low for at least 4 ``clk_ctl``
                           cycles (40 ns)
 =================  =====  ======================================================
@@ -180,28 +181,38 @@ gives the external budget of each interface and the time that it leaves
 inside the block, which is the period less the budget and the setup
 uncertainty (design plan, section 5.1).
 
-======================  ===================================  =====  ===========  =========
-Interface               Ports                                Clock  Budget (ps)  Left (ps)
-======================  ===================================  =====  ===========  =========
-Arrival lanes           ``arr_valid``, ``arr_desc``          core   560          650
-Crossbar status         ``xb_egress_ready``,                 core   440          770
+======================  ===================================  =====  ============  ============
+Interface               Ports                                Clock  800 MHz (ps)  850 MHz (ps)
+                                                                    budget, left  budget, left
+======================  ===================================  =====  ============  ============
+Arrival lanes           ``arr_valid``, ``arr_desc``          core   560, 650      527, 609
+Crossbar status         ``xb_egress_ready``,                 core   440, 770      414, 722
                         ``xb_slot_skip``
-Bus in                  ``bus_in_valid``, ``bus_in_data``    core   625          585
-Bus out                 ``bus_out_valid``,                   core   625          585
+Bus in                  ``bus_in_valid``, ``bus_in_data``    core   625, 585      588, 548
+Bus out                 ``bus_out_valid``,                   core   625, 585      588, 548
                         ``bus_out_data``
-Crossbar configuration  ``xb_cfg_valid``, ``xb_cfg_en``,     core   680          530
+Crossbar configuration  ``xb_cfg_valid``, ``xb_cfg_en``,     core   680, 530      640, 496
                         ``xb_cfg_sel``
-Departures              ``dep_valid``, ``dep_desc``          core   560          650
-Credits                 ``cr_credit``, ``cr_slot_start``,    core   500          710
+Departures              ``dep_valid``, ``dep_desc``          core   560, 650      527, 609
+Credits                 ``cr_credit``, ``cr_slot_start``,    core   500, 710      470, 666
                         ``cr_ready``
-Control port            ``ctl_*``                            ctl    5,000        4,960
-======================  ===================================  =====  ===========  =========
+Control port            ``ctl_*``                            ctl    5,000, 4,960  5,000, 4,960
+======================  ===================================  =====  ============  ============
+
+The 850 MHz budgets are the 800 MHz ones scaled by the period ratio 0.9408
+(design plan, section 12). The grade is the sign-off configuration, not a
+different layout: ``arrowroot_sch`` and ``arrowroot_sch_eco`` sign off
+800 MHz, ``arrowroot_sch_850`` and ``arrowroot_sch_eco_850`` 850 MHz, each
+pair on one database. The constraints of both grades come from the same
+files with ``CORE_PERIOD_PS`` set to 1250 or 1176.
 
 The functional ports keep these budgets in shift mode. The scan ports have
-half a period on each side, which is 625 ps on ``clk_core`` (chains 0 to 7)
+half a period on each side, which is 625 ps (588 ps at 850 MHz) on
+``clk_core`` (chains 0 to 7)
 and 5,000 ps on ``clk_ctl`` (chain 8) in functional mode and 5,000 ps for
 every chain in shift mode. The reset pins have no budget. Each is bounded to
-1,250 ps from the pin to its synchronizer and is not checked for hold.
+one core period (1,250 or 1,176 ps) from the pin to its synchronizer in both
+modes and is not checked for hold.
 
 Every input goes to a register and every output but ``xb_cfg_valid`` is
 driven directly by one. ``xb_cfg_valid`` is the AND of two ``clk_core``

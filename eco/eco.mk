@@ -14,16 +14,16 @@ ECO_REPORTS  := $(FLOW_WORK)/reports/asap7/arrowroot_sch/eco
 
 .PHONY: eco-rtl eco-bench eco-synth eco-route eco eco-layers views-eco signoff-eco signoff-eco-checks signoff-eco-run
 
-# rtl/ and tb/ stay frozen so that make still builds the base. design.json
-# names its files from the project root, so the copy's entries are moved
-# under the copy after patching.
+# rtl/ and tb/ stay frozen so that make still builds the base. The design
+# files of both grades name their files from the project root, so the
+# copies' entries are moved under the copy after patching.
 eco-rtl:
 	rm -rf $(ECO_SOURCES)
 	mkdir -p $(ECO_SOURCES)
-	cp -r rtl tb design.json $(ECO_SOURCES)/
+	cp -r rtl tb design.json design_850.json $(ECO_SOURCES)/
 	patch -d $(ECO_SOURCES) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch \
 	  < $(ECO_PATCH) || { echo "eco-rtl: $(ECO_PATCH) does not apply to the current sources"; exit 1; }
-	sed -i -E 's#"(rtl|tb)/#"$(ECO_SOURCES)/\1/#g' $(ECO_SOURCES)/design.json
+	sed -i -E 's#"(rtl|tb)/#"$(ECO_SOURCES)/\1/#g' $(ECO_SOURCES)/design.json $(ECO_SOURCES)/design_850.json
 
 eco-bench: eco-rtl
 	signoff run signoff/arrowroot_sch_eco.toml --only lock,design,bench,coverage,mutants \
