@@ -670,3 +670,25 @@ route-fix stage spent 2 min 46 s in pin access and 15 to 16 min in each of
 its first iterations for 10 new cells, at 26 to 31 GB. A cell swap between
 threshold flavours keeps the layout and needs no detailed route at all, so
 late setup repair is done by swaps where they suffice (section 12.3).
+
+12.4 Clock tree transition
+--------------------------
+
+Every pin of both clock trees, buffers, clock gates, registers and SRAM
+clock pins alike, must see at most 120 ps of transition at every corner,
+about a tenth of the 850 MHz period. The register clock pins keep their own
+60 ps limit at TT, which sign-off judges. The tree's inner nets had no
+limit until release 1.2, and its worst pin was then the input of a leaf
+buffer in the matcher stage gate's subtree, 132.3 ps at TT. On the first
+850 MHz tree (run G1, global-route estimate) 17 pins were over 120 ps at
+SS, on four nets: the departure gate's first buffer level of lane 2, which
+also feeds three split leaves (144.8 ps), the two upper nets of the
+matcher stage gate's subtree (125.0 ps) and one level of the free tree
+(119.8 ps).
+
+``flow/clock_slew.tcl`` upsizes the driver of each net whose worst pin is
+over 110 ps at SS to the next buffer or clock gate of its flavour
+(``BUFx8`` to ``BUFx12``, ``ICGx1`` to ``ICGx2`` and so on), and looks at
+the whole tree again after each round, because a larger driver loads its
+own input net more. ``make clock-tree`` reads the slew at every tree pin in
+both modes at SS, TT and FF and fails where one is over 120 ps.

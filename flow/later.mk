@@ -30,8 +30,10 @@ global-route: cts
 	  -- $(LATER) do-5_1_grt
 
 # The detailed router runs alone at its own thread count, which its
-# memory allows (28.5 GB at 8 threads), and its result depends on it.
-ROUTE_CORES ?= 12
+# memory allows (27.3 GB at 10 threads in run G1), and its result depends
+# on it. The count is part of each routed stage's command and so of its
+# stamp: a stage built at another count is built again.
+ROUTE_CORES ?= 10
 
 route: global-route
 	$(STAGE) route global-route $(FLOW_RESULTS)/5_3_fillcell.odb \
