@@ -171,6 +171,16 @@ proc repair_estimate_changed {block nets_before} {
 # Repair
 # ----------------------------------------------------------------------------
 
+# Threshold swaps up to the target keep every wire, so they are made
+# outside the incremental global route: under it the router took the
+# swapped cells' nets as changed and left them without wires (run G1).
+# Buffering follows only for a setup miss that they leave.
+if {$setup_before < $setup_target} {
+  source $::env(PROJECT_ROOT)/flow/vt_assign.tcl
+  set vt_assign::estimate {}
+  vt_assign::run $setup_target $::env(VT_SLVT_LIMIT)
+}
+
 global_route -start_incremental
 
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
@@ -186,13 +196,6 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 # design repair brings.
 if {$slew_before} {
   repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-}
-# Threshold swaps up to the target keep every wire; buffering follows
-# only for a setup miss that they leave
-if {$setup_before < $setup_target} {
-  source $::env(PROJECT_ROOT)/flow/vt_assign.tcl
-  set vt_assign::estimate {}
-  vt_assign::run $setup_target $::env(VT_SLVT_LIMIT)
 }
 if {[repair_slack max] < 0} {
   repair_timing -verbose -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -skip_pin_swap
@@ -365,7 +368,7 @@ proc repair_window_nets {block} {
 
 # With threshold swaps alone no net lost its wires, and the whole-die
 # detailed route (40 min in F13) is left out
-if {$unrouted || $new_nets} {
+if {$unrouted || $new_nets || ![design_is_routed]} {
   set window_nets [repair_window_nets $block]
   foreach net $window_nets {
     repair_note "wire ends on a pin at a cell line: [$net getName]"
