@@ -146,12 +146,18 @@ check-floorplan-fails:
 # Reports
 # ----------------------------------------------------------------------------
 
-.PHONY: report-placed ir-estimate
+.PHONY: report-placed ir-estimate report-critical
 
 # Setup at SS, hold at FF, the five worst paths and the threshold mix
 report-placed:
 	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/flow/report_placed.tcl \
 	  RUN_LOG_NAME_STEM=report_placed CHECK_DATABASE=$(CHECK_DATABASE)
+
+# Hold delay cells on the D inputs of the worst setup endpoints at both
+# grades, on a routed database with its SPEF
+report-critical:
+	$(LATER) run RUN_SCRIPT=$(CURDIR)/scripts/critical_d_cells.tcl \
+	  RUN_LOG_NAME_STEM=critical_d_cells CHECK_DATABASE=$(FINAL_DATABASE)
 
 # Static drop of the grid with 6.4 mW on every register file
 ir-estimate:

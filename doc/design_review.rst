@@ -244,3 +244,117 @@ the testbench runs (``+test=NAME``).
      - Each exception names its sending clock (``-from [get_clocks ...]``);
        the clear keeps its hold check (plan, section 9.1).
      - Run F13: sign-off exceptions check passes with no note (F11: not proved at func.sdc:124 and shift.sdc:111)
+   * - K1
+     - 850 MHz plan review: the testbench runs ``clk_ctl`` at eight core
+       periods, 9.408 ns at 1.176 ns, while sign-off's bench check holds
+       each clock within 1% of the design file's period.
+     - high
+     - The 850 MHz design files give ``clk_ctl`` a period of 9.408 ns and a
+       target of 10 ns. The constraints first kept 10 ns, and sign-off's
+       power check then failed on the workload's control period and its IR
+       drop could not run (G1's first sign-off). The 850 MHz functional
+       mode now clocks ``clk_ctl`` at 9.408 ns, tighter than specified
+       (plan, section 12.1).
+     - ``arrowroot_sch_850`` and ``arrowroot_sch_eco_850`` bench PASS at
+       3,483 Gb/s; G1's sign-off at 850 MHz (record Ninth pass)
+   * - K2
+     - 850 MHz plan review: shift mode kept its reset and crossing bounds at
+       1,250 ps, over the 1.176 ns limit on the longest ``set_max_delay``,
+       which holds in every mode.
+     - high
+     - ``constraints/grade.tcl`` sets every bound to the grade's core period
+       in both modes (plan, section 12.1).
+     - ``--early`` on G1's placement: ``sdc`` PASS, ``max_delays_ns=1.176``
+   * - K3
+     - 850 MHz plan review: F11 and F13 lost 42 to 55 ps of setup between
+       the global-route estimate and the routed extraction, so a step that
+       just closes at global route lands short.
+     - high
+     - Cause found: the long data nets' extracted capacitance is 14.5%
+       above the platform's per-layer figures (coupling in dense bundles),
+       and clock nets 10% below. ``flow/grt_layer_rc.tcl`` fits the layer
+       capacitance. It is in attempt G2's flow, not yet in the base's.
+     - G1: stock estimate +37.6 ps, fitted -13.9 ps, routed -26.8 ps at
+       1176 ps (record Ninth pass, sections 3 and 5)
+   * - K4
+     - 850 MHz plan review: hold does not depend on the period, one
+       database serves both grades, and F13's worst endpoints had no setup
+       room at 1176 ps for hold repair bounded there.
+     - high
+     - Hold repair of the repair and route-fix stages reads the constraints
+       at 1250 ps and keeps the setup margin there, with the D nets of the
+       worst endpoints barred (``flow/hold_repair.tcl``).
+     - G1 sign-off: hold at FF in both grades; hold delay cells on D of the
+       200 worst setup endpoints at each grade (``make report-critical``)
+   * - K5
+     - 850 MHz plan review: one ``make signoff`` from an empty work area
+       with four sign-off runs takes about 5 h 35 min serially.
+     - medium
+     - Both grades of a database are signed off side by side
+       (``make signoff-base``); stage times and memory of G1 are measured
+       for planning (record Ninth pass).
+     - Stage table of run G1
+   * - K6
+     - Closure at 1176 ps: the gated subtrees are padded to the latest one
+       (target 398.2 ps in G1, 174 chain buffers), and the matcher's worst
+       class launches late.
+     - medium
+     - Attempt G2 takes the latest large subtrees to earlier taps: target
+       357.5 ps, 21 chains, grant to snapshot +61.7 to +38.4 ps but
+       snapshot to grant +208.7 to +233.7 ps, and the output ports become
+       the worst paths at 1250 ps. Not in the base's flow.
+     - Record Ninth pass, section 6
+   * - K7
+     - Closure at 1176 ps: threshold flavours were left to the stock repair,
+       which stops at its margin; F13's worst path kept seven RVT cells.
+     - medium
+     - ``flow/vt_assign.tcl`` swaps the failing paths' cells to faster
+       flavours of the same layout in the repair and route-fix stages, with
+       no routing for a swap.
+     - G1: -27.0 to +11.8 ps with 9 swaps in the repair stage, -24.7 to
+       +8.4 ps with 2 in the route-fix stage, SLVT 7.98%
+   * - K8
+     - Closure at 1176 ps: no transition limit applied to the clock tree's
+       inner nets; F13's worst tree pin read 132.3 ps at TT.
+     - medium
+     - Every tree pin at most 120 ps at every corner (plan, section 12.4),
+       checked by ``make clock-tree``; drivers over 110 ps at SS are
+       upsized in the repair stage.
+     - G1: 4 drivers upsized; ``make clock-tree`` on the final database
+   * - K9
+     - Closure at 1176 ps: the spare cells must stay as planned.
+     - low
+     - No change to the spare-cell plan.
+     - ``make spare-cells`` on G1's final database
+   * - Q1
+     - Release 1.2 review: ``make -n signoff`` ran a real sign-off, because
+       ``signoff run`` shared a recipe line with ``$(MAKE)``, and the flow's
+       stages were called through ``$(MAKE)`` as well.
+     - medium
+     - The flow's make is called by name, and no tool line holds
+       ``$(MAKE)``; misses go to a status file.
+     - ``make -n signoff`` prints 477 lines and starts nothing
+   * - Q2
+     - Release 1.2 review: the metal-only ECO's wires run about 120 um from
+       one spare cluster to both clock-gate enables, beyond the grid's
+       planned 25 um reach.
+     - medium
+     - Open: the ECO is redone on the new base in the next pass.
+     - --
+   * - Q3
+     - Release 1.2 review: the base of release 1.2 was not built by one
+       command from an empty work area; its stages were reused by stamp.
+     - medium
+     - G1 was built from an empty work area by the committed flow, stage by
+       stage in one work area. Open: release 1.3's base is to be built by
+       one ``make signoff`` from an empty work area.
+     - Record Ninth pass, section 5
+   * - Q4
+     - Release 1.2 review: the route-fix and ECO stages reread the whole
+       block in detailed routing, 36 to 40 min for ten cells.
+     - low
+     - The router cannot be limited to a region (plan, section 12.2).
+       Late setup repair uses threshold swaps, which need no route; the
+       route-fix stage skips the detailed route when no net lost its
+       wires.
+     - G1's route-fix stage: 2 swaps, no detailed route

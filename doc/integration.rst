@@ -139,7 +139,8 @@ Pin                Edge   Requirement
 =================  =====  ======================================================
 ``clk_core``       south  1.25 ns (800 MHz) or 1.176 ns (850 MHz), 40 ps setup
                           and 8 ps hold uncertainty
-``clk_ctl``        north  10 ns, asynchronous to ``clk_core``, same uncertainty
+``clk_ctl``        north  10 ns, asynchronous to ``clk_core``, same uncertainty;
+                          the 850 MHz sign-off times it at 9.408 ns
 ``rst_core_n``     south  Active low, held low for at least 48 ``clk_core``
                           cycles (60 ns, or 56.4 ns at 850 MHz)
 ``rst_ctl_n``      north  Active low, held low for at least 4 ``clk_ctl``

@@ -633,6 +633,7 @@ Configuration budget          680 ps              640 ps
 Credit budget                 500 ps              470 ps
 Scan ports of chains 0 to 7   625 ps              588 ps              half a period, functional mode
 Reset and crossing bound      1,250 ps            1,176 ps            both modes
+``clk_ctl``, functional mode  10 ns               9.408 ns            as the testbench applies it
 ``clk_ctl``, shift mode       10 ns               10 ns
 Sustained throughput          3,276.8 Gb/s        3,483.0 Gb/s        bench figure
 ============================  ==================  ==================  ===============================
@@ -653,8 +654,16 @@ The shift mode keeps both clocks at 10 ns, but every reset and crossing
 bound is one core period of the grade, because the specification's limit on
 the longest ``set_max_delay`` holds in every mode. The testbench runs
 ``clk_ctl`` at eight core periods, 9.408 ns at 1.176 ns, so the 850 MHz
-design file gives ``clk_ctl`` that period with a target of 10 ns, which the
-constraints keep.
+design file gives ``clk_ctl`` that period with a target of 10 ns. Sign-off
+takes power and IR drop from the workload only when the functional mode
+clocks every clock at the period that the run applied; with ``clk_ctl`` at
+10 ns its power check failed and its IR drop could not be computed (run
+G1). The 850 MHz configurations therefore read
+``constraints/control_850.sdc`` after ``func.sdc`` in the functional mode,
+which defines ``clk_ctl`` again at 9.408 ns. That is tighter than the
+100 MHz of the specification, so it covers it, and it keeps every other
+constraint on the clock. The flow, the shift mode and the 800 MHz grade
+keep 10 ns.
 
 12.2 Detailed routing of small changes
 --------------------------------------

@@ -133,3 +133,143 @@ limit, and hold at FF stayed at +9.66 ps. The swaps of hold delay cells
 Moving the 26 LVT launch flip-flops of the critical paths to SLVT would
 gain about 27 ps each, but it is not needed and changes the load on the
 tree, so it stays off.
+
+5. Run G1
+=========
+
+G1 is the base built from an empty work area (``build/`` a new folder under
+``/var/cache``) at commit ``e192c67`` through global route and at the
+commits named below for the later stages, with ``make place``, ``make
+global-route``, ``make route`` (10 threads) and ``make gds``. Its synthesis
+maps at 1176 ps (``ABC_CLOCK_PERIOD_IN_PS``), and every stage repairs at the
+850 MHz constraints. RTL, outline, macros, pins, spare cells and the tree
+stage are those of release 1.2.
+
+5.1 Placement to global route
+-----------------------------
+
+.. table:: Run G1 before detailed routing (setup at SS, hold at FF)
+
+   ==============================  ==========  ==========  ========  ===============
+   Stage                           1176 ps     1250 ps     Hold      Notes
+   ==============================  ==========  ==========  ========  ===============
+   Placement, ideal clocks         -14.6       --          -11.6     one endpoint
+                                                                     (``xb_cfg_sel``)
+   Tree stage, after its repair    +32.1       +106.1      +9.6      1,913 hold cells
+   Global route                    +37.6       +109.1      +10.0     no overflow
+   Global route, fitted layers     -13.9       +60.1       +7.8      timed apart
+   Routed, extracted               -26.8       +47.2       +5.8      35 slew pins
+   ==============================  ==========  ==========  ========  ===============
+
+The tree stage's balance gave the gated subtrees a target of 398.2 ps with
+174 chain buffers (F13: 407.0 ps, 211), and 32 hold delay cells moved off
+the D inputs of the 200 worst setup endpoints. Global route used 38.3% of
+the routing resources with no overflow, 889,404 um of wire.
+
+The fitted layer capacitance of section 3, not in G1's flow, was applied to
+G1's global-routed database in a timing session of its own. It read
+-13.9 ps where the routed extraction read -26.8 ps, against +37.6 ps from
+the stock estimate: the fit, made on F13, predicted G1's routed setup
+within 13 ps where the stock estimate missed it by 64 ps. The drift of
+review S3 is therefore the estimate's capacitance, and a step judged at
+global route with the fitted layers needs no 55 ps allowance.
+
+Detailed route ended with 0 markers after the 6th pass (29,387, 4,995 and
+3,707 after the first three) in 1 h 38 min at 10 threads with a 27.3 GB
+peak, slower than F13's 1 h 7 min because a second attempt's tree stage and
+global route ran beside it.
+
+6. Attempt G2: tree stage judged at global route
+================================================
+
+G2 starts from G1's placement (the placement stages' results and stamps
+copied into a work area of its own) with four changes to the tree stage,
+on a branch of its own:
+
+* the balance takes the latest large gated subtrees (more than 64
+  registers, and the eight latest of 32) to earlier points of the tree,
+  through one feed buffer where the point is up to twice
+  ``CTS_BALANCE_DISTANCE`` away, instead of padding every other group to
+  them;
+* clock drivers over 110 ps at SS are upsized before the balance
+  (``flow/clock_slew.tcl``);
+* the tree stage's hold repair is that of ``flow/hold_repair.tcl``: bounded
+  with the constraints at 1250 ps and off the D nets of the worst setup
+  endpoints;
+* global-route estimates take the fitted layer capacitance of section 3.
+
+.. table:: G1 and G2 at the tree stage and global route (placement and fitted estimates)
+
+   ==================================  ===============  ===============
+   Figure                              G1               G2
+   ==================================  ===============  ===============
+   Balance target, chain buffers       398.2 ps, 174    357.5 ps, 21
+   Gates on a new tap                  3                14
+   Setup before the stage's repair     -3.8 ps          +19.0 ps
+   Tree stage, 1176 / 1250 ps          +32.1 / +106.1   +37.1 / +74.2
+   Hold cells of the tree stage        1,913            2,374
+   Global route, 1176 / 1250 ps        +37.6 / +109.1   +31.2 / +87.2
+   (G1 stock estimate, G2 fitted)
+   G1's global route, fitted layers    -13.9 / +60.1    --
+   ==================================  ===============  ===============
+
+Measured per group of registers on the tree stage's placement estimates,
+the re-tapping lowered the mean register arrival at SS from 399.4 to
+354.5 ps (largest 418.4 to 400.5 ps). The matcher's worst class, grant to
+snapshot, went from +61.7 to +38.4 ps at 1176 ps and the other half of the
+recurrence, snapshot to grant, from +208.7 to +233.7 ps, so the loop no
+longer binds the block. What binds at 1250 ps is an output port path
+(``u_regs.g_counter[4].count[25]`` to ``scan_out[7]``): port budgets count
+from the mean arrival, and the counters' gates stay late while the mean
+moves earlier. With the fitted estimate, G2's global route (+31.2 ps at
+1176 ps) predicts a routed figure about 45 ps above G1's. G2 was not routed
+in this pass: the machine holds one detailed route at a time, and G1's
+was already running. Its changes are therefore not in the flow of the base
+that this pass signs off.
+
+5.2 Repair and route-fix stages
+-------------------------------
+
+On the routed wires, with parasitics extracted in a session of their own,
+the repair stage read -26.8 ps of setup at 1176 ps (+47.2 ps at 1250 ps),
++5.8 ps of hold and 35 slew pins. In order, it:
+
+* upsized four clock drivers whose nets were over 110 ps at SS (the free
+  tree's first level ``BUFx12`` to ``BUFx16f``, the two upper nets of the
+  matcher stage gate's subtree ``BUFx8`` to ``BUFx12``, and the first level
+  of lane 2's departure gate ``BUFx8`` to ``BUFx24`` in three rounds);
+* repaired slew with 60 buffers on 44 nets;
+* swapped 9 cells to faster flavours, which took setup from -27.0 to
+  +11.8 ps at 1176 ps with SLVT unchanged at 8.00%;
+* repaired hold at FF with the constraints at 1250 ps and 2,087 endpoint
+  nets barred: 141 delay cells, hold +10.0 ps, no barred endpoint short.
+
+It added 201 cells, resized 4, moved no other cell, unrouted 191 nets and
+routed 57 more again for the cell-line step. Its detailed route ended with
+0 markers (3,523 after the first pass) in about 63 minutes with a 30.8 GB
+peak, and the stage then read -24.7 ps of setup at 1176 ps on one endpoint,
++9.0 ps of hold and no slew pin. The hold repair may spend the 850 MHz
+grade's slack down to its margin at 1250 ps, and the one short path is
+consistent with that.
+
+The route-fix stage swapped 2 cells on that path, which took it from
+-24.7 to +8.4 ps, and routed nothing. Its first run, with the swaps made
+under the incremental global route, stopped on unrouted nets: the router
+took the swapped cells' nets as changed and dropped their wires. The swaps
+now come before the incremental route, and the stage routes whenever a net
+lacks wires (commit of this pass).
+
+A thread-count slip in one command (``FLOW_CORES=12``) changed the netlist
+stage's command line and restarted synthesis for about 30 s before it was
+stopped; it had rewritten only the canonical RTLIL and the ABC constraint
+file, both from the same inputs. The netlist stage's stamp was written
+again from its unchanged inputs, and every later stage reported its inputs
+unchanged.
+
+5.3 Finish
+----------
+
+.. code-block:: text
+
+   Grade finish       1176 ps: setup     8.4 ps  TNS       0.0 ps  failing     0  hold    9.0 ps  failing     0
+   Grade finish       1250 ps: setup    82.4 ps  TNS       0.0 ps  failing     0  hold    9.0 ps  failing     0

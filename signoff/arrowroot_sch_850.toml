@@ -11,9 +11,11 @@ design  = "design_850.json"
 results = "build/flow/results/asap7/arrowroot_sch/base"
 
 # CORE_PERIOD_PS selects the grade in constraints/grade.tcl
+# The functional mode clocks clk_ctl at the period that the testbench
+# applies at this grade (constraints/control_850.sdc)
 [[mode]]
 name = "func"
-sdc  = ["constraints/func.sdc"]
+sdc  = ["constraints/func.sdc", "constraints/control_850.sdc"]
 vars = { CORE_PERIOD_PS = "1176" }
 
 [[mode]]

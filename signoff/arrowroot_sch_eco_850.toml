@@ -7,9 +7,11 @@ include = ["signoff/arrowroot_sch_850.limits.toml", "signoff/arrowroot_sch_eco.c
 design  = "build/eco/src/design_850.json"
 
 # CORE_PERIOD_PS selects the grade in constraints/grade.tcl
+# The functional mode clocks clk_ctl at the period that the testbench
+# applies at this grade (constraints/control_850.sdc)
 [[mode]]
 name = "func"
-sdc  = ["constraints/func.sdc"]
+sdc  = ["constraints/func.sdc", "constraints/control_850.sdc"]
 vars = { CORE_PERIOD_PS = "1176" }
 
 [[mode]]
