@@ -286,12 +286,15 @@ Clock         Figure                  Corner  Limit
 ``clk_core``  skew                    FF      60 ps
 ``clk_ctl``   mean insertion delay    SS      450 ps
 ``clk_ctl``   skew                    SS      60 ps
+both          slew at every tree pin  SS, TT, 120 ps
+                                      FF
 ============  ======================  ======  ========
 
-Clock slew has no limit here. The constraints set no clock-path transition
-limit (``set_max_transition -clock_path``), and the sign-off ``clocks``
-check already holds clock-pin slew at the typical corner, so the worst slew is
-reported for the run records only.
+The slew limit is the Design Plan's tree transition limit (section 12.4).
+It holds at every pin of the tree, not only at the register clock pins,
+whose 60 ps at TT the sign-off ``clocks`` check judges. A slew failure
+names the worst pin and the number of tree pins over the limit.
+``CHECK_SLEW_LIST=N`` prints the N worst tree pins of each session.
 
 6.3 Output and failure
 ----------------------
@@ -313,7 +316,11 @@ clock, and a session that runs past 900 s also fail.
 front of the driver of the ``rclk`` pin of the first SRAM by name. The new
 nets have no parasitics. ``make clock-tree-fails`` times ``func`` at SS and FF
 and expects a skew failure at both corners with that ``rclk`` pin as the
-latest sink.
+latest sink. The bad input ``tests/cases/clock_tree_leaf_weak.tcl`` gives
+the clock buffer that drives the most register clock pins the master
+``HB1xp67``, a delay cell of weak drive, and the same target expects a slew
+failure at SS (223.7 ps on run G1's global-routed database, whose own tree
+failed the limit at 144.8 ps before the repair stage's upsizing).
 
 7. Spare cells
 ==============

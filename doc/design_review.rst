@@ -284,8 +284,9 @@ the testbench runs (``+test=NAME``).
      - Hold repair of the repair and route-fix stages reads the constraints
        at 1250 ps and keeps the setup margin there, with the D nets of the
        worst endpoints barred (``flow/hold_repair.tcl``).
-     - G1 sign-off: hold at FF in both grades; hold delay cells on D of the
-       200 worst setup endpoints at each grade (``make report-critical``)
+     - G1 sign-off: hold +9.0 ps at FF in both grades; 2 hold delay cells
+       on D of the 200 worst setup endpoints at each grade, from the tree
+       stage (F13: 18), ``make report-critical``
    * - K5
      - 850 MHz plan review: one ``make signoff`` from an empty work area
        with four sign-off runs takes about 5 h 35 min serially.
@@ -293,7 +294,8 @@ the testbench runs (``+test=NAME``).
      - Both grades of a database are signed off side by side
        (``make signoff-base``); stage times and memory of G1 are measured
        for planning (record Ninth pass).
-     - Stage table of run G1
+     - Stage table of run G1 (record Ninth pass, section 7): about
+       4 h 10 min for the base and both grades' sign-off
    * - K6
      - Closure at 1176 ps: the gated subtrees are padded to the latest one
        (target 398.2 ps in G1, 174 chain buffers), and the matcher's worst
@@ -320,12 +322,14 @@ the testbench runs (``+test=NAME``).
      - Every tree pin at most 120 ps at every corner (plan, section 12.4),
        checked by ``make clock-tree``; drivers over 110 ps at SS are
        upsized in the repair stage.
-     - G1: 4 drivers upsized; ``make clock-tree`` on the final database
+     - G1: 4 drivers upsized; worst tree pin 112.7 ps at SS and 101.4 ps at
+       TT, ``make clock-tree`` on the final database
    * - K9
      - Closure at 1176 ps: the spare cells must stay as planned.
      - low
      - No change to the spare-cell plan.
-     - ``make spare-cells`` on G1's final database
+     - ``make spare-cells`` on G1's final database: every register within
+       22.1 um of a cluster
    * - Q1
      - Release 1.2 review: ``make -n signoff`` ran a real sign-off, because
        ``signoff run`` shared a recipe line with ``$(MAKE)``, and the flow's

@@ -680,6 +680,34 @@ its first iterations for 10 new cells, at 26 to 31 GB. A cell swap between
 threshold flavours keeps the layout and needs no detailed route at all, so
 late setup repair is done by swaps where they suffice (section 12.3).
 
+12.3 Closure at 1.176 ns
+------------------------
+
+Synthesis maps and every repair works at 1176 ps, and the 800 MHz grade
+then keeps about 74 ps more on register paths. The closure takes each
+cause in turn.
+
+* Estimate. The global-route estimate read 42 to 55 ps more setup than
+  the routed extraction in F11 and F13, because long data nets extract
+  about 14.5% more capacitance than the platform's per-layer figures.
+  ``flow/grt_layer_rc.tcl`` scales each layer's capacitance to the
+  extraction, which predicted the routed setup of run G1 within 13 ps.
+* Threshold. Late setup repair swaps cells of the failing paths to the
+  faster flavour of the same layout (``flow/vt_assign.tcl``), which needs
+  no placement or routing, within 28% SLVT so that the ECO keeps room
+  under 32%. The repair and route-fix stages swap before they buffer.
+* Hold. Hold does not depend on the period and fails both grades, so hold
+  repair after routing keeps its setup margin at 1250 ps and bars the D
+  nets of the 200 worst setup endpoints and of those within 150 ps of
+  them, so that its delay cells go on the short branch
+  (``flow/hold_repair.tcl``). A cell is never taken out on the routed
+  database, which stopped the incremental global route in F13.
+* Latency. The tree stage balances every gated subtree to the latest one
+  that a new tap can bring early (398.2 ps in G1). Re-tapping the latest
+  large subtrees instead lowered the target to 357.5 ps and relieved the
+  grant-to-snapshot half of the matcher recurrence in attempt G2, which is
+  judged at global route only and is not in the flow yet.
+
 12.4 Clock tree transition
 --------------------------
 
@@ -695,8 +723,8 @@ also feeds three split leaves (144.8 ps), the two upper nets of the
 matcher stage gate's subtree (125.0 ps) and one level of the free tree
 (119.8 ps).
 
-``flow/clock_slew.tcl`` upsizes the driver of each net whose worst pin is
-over 110 ps at SS to the next buffer or clock gate of its flavour
+In the repair stage on the routed database, ``flow/clock_slew.tcl``
+upsizes the driver of each net whose worst pin is over 110 ps at SS to the next buffer or clock gate of its flavour
 (``BUFx8`` to ``BUFx12``, ``ICGx1`` to ``ICGx2`` and so on), and looks at
 the whole tree again after each round, because a larger driver loads its
 own input net more. ``make clock-tree`` reads the slew at every tree pin in

@@ -179,6 +179,109 @@ Detailed route ended with 0 markers after the 6th pass (29,387, 4,995 and
 peak, slower than F13's 1 h 7 min because a second attempt's tree stage and
 global route ran beside it.
 
+5.2 Repair and route-fix stages
+-------------------------------
+
+On the routed wires, with parasitics extracted in a session of their own,
+the repair stage read -26.8 ps of setup at 1176 ps (+47.2 ps at 1250 ps),
++5.8 ps of hold and 35 slew pins. In order, it:
+
+* upsized four clock drivers whose nets were over 110 ps at SS (the free
+  tree's first level ``BUFx12`` to ``BUFx16f``, the two upper nets of the
+  matcher stage gate's subtree ``BUFx8`` to ``BUFx12``, and the first level
+  of lane 2's departure gate ``BUFx8`` to ``BUFx24`` in three rounds);
+* repaired slew with 60 buffers on 44 nets;
+* swapped 9 cells to faster flavours, which took setup from -27.0 to
+  +11.8 ps at 1176 ps with SLVT unchanged at 8.00%;
+* repaired hold at FF with the constraints at 1250 ps and 2,087 endpoint
+  nets barred: 141 delay cells, hold +10.0 ps, no barred endpoint short.
+
+It added 201 cells, resized 4, moved no other cell, unrouted 191 nets and
+routed 57 more again for the cell-line step. Its detailed route ended with
+0 markers (3,523 after the first pass) in about 63 minutes with a 30.8 GB
+peak, and the stage then read -24.7 ps of setup at 1176 ps on one endpoint,
++9.0 ps of hold and no slew pin. The hold repair may spend the 850 MHz
+grade's slack down to its margin at 1250 ps, and the one short path is
+consistent with that.
+
+The route-fix stage swapped 2 cells on that path, which took it from
+-24.7 to +8.4 ps, and routed nothing. Its first run, with the swaps made
+under the incremental global route, stopped on unrouted nets: the router
+took the swapped cells' nets as changed and dropped their wires. The swaps
+now come before the incremental route, and the stage routes whenever a net
+lacks wires (commit of this pass).
+
+A thread-count slip in one command (``FLOW_CORES=12``) changed the netlist
+stage's command line and restarted synthesis for about 30 s before it was
+stopped; it had rewritten only the canonical RTLIL and the ABC constraint
+file, both from the same inputs. The netlist stage's stamp was written
+again from its unchanged inputs, and every later stage reported its inputs
+unchanged.
+
+5.3 Finish
+----------
+
+.. code-block:: text
+
+   Grade finish       1176 ps: setup     8.4 ps  TNS       0.0 ps  failing     0  hold    9.0 ps  failing     0
+   Grade finish       1250 ps: setup    82.4 ps  TNS       0.0 ps  failing     0  hold    9.0 ps  failing     0
+
+5.4 Sign-off
+------------
+
+The own checks (``make signoff-checks``) passed on G1's final database:
+four-state reset, scan shift (9 chains, 10,596 flip-flops), SLVT share
+(7.98% of 70,428 instances), bus stages, clock tree at SS, TT and FF in
+both modes with the new transition limit, spare cells (every register
+within 22.1 um of a cluster) and the floorplan check. ``make signoff-base``
+then ran both configurations side by side at 7 threads each:
+
+.. code-block:: text
+
+   SIGNOFF PASS arrowroot_sch: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL arrowroot_sch_850 (not signed off): 26 passed; failed: power, ir; not applicable: ...
+     fail period/clk_ctl: the workload test=workload runs clk_ctl at 9.408 ns, and the mode func
+     signs it off at 10 ns; pass the bench that period in power.workload
+
+Every timing, electrical, clock, routing, DRC and LVS check passed at both
+grades; at 850 MHz setup read +8.4 ps and hold +9.0 ps, as the flow's
+own finish report. The locked testbench cannot take a control period of
+its own, so the 850 MHz functional mode now clocks ``clk_ctl`` at the
+9.408 ns that the bench applies (``constraints/control_850.sdc``, Design
+Plan, section 12.1), and ``arrowroot_sch_850`` ran again on the same
+database (section 5.5). Worst paths: ``runs/worst_paths_g1.txt`` (800 MHz)
+and ``runs/worst_paths_g1_850.txt`` (850 MHz). The worst setup path at
+both grades runs from ``u_match.g_grant[6].grant_q[4]``, launched at
+410 ps at SS behind two balance buffers and its grant gate, to
+``u_match.output_free[21]``, the grant-to-accept half of the recurrence,
+with two RVT cells, ten LVT and twenty SLVT on it.
+
+.. table:: Release 1.2's base (F13) and G1
+
+   ==============================================  ==================  ==================
+   Figure                                          F13                 G1
+   ==============================================  ==================  ==================
+   Setup at 1250 ps (SS)                           +3.8 ps             +82.4 ps
+   Setup at 1176 ps (SS), failing, TNS             -70.2 ps, 168,      +8.4 ps, 0, 0
+                                                   -3,752.7 ps
+   Hold at FF                                      +9.7 ps             +9.0 ps
+   Mean insertion at SS, register skew at SS       377.0 ps, 62.1 ps   380.2 ps, 57.8 ps
+   Worst clock-tree pin                            132.3 ps (TT)       101.4 ps (TT),
+                                                                       112.7 ps (SS)
+   Hold delay cells on D, 200 worst endpoints      18                  2 at both grades
+   Delay cells (``HB*``) in the block              2,055               2,054
+   SLVT share                                      8.00%               7.98%
+   Placed cells                                    70,228              70,428
+   Power (workload, TT, 800 MHz)                   96.3 mW             96.2 mW
+   Static IR drop (800 MHz)                        0.97%               0.90%
+   ==============================================  ==================  ==================
+
+F13's figures at 1176 ps are its final database and SPEF timed with the
+850 MHz constraints (section 4). The hold-cell counts are ``make
+report-critical``; G1's two cells on D (``hold12976``, ``hold12990``) were
+put there by the tree stage's hold repair, on endpoints that were not among
+the 200 worst at that stage.
+
 6. Attempt G2: tree stage judged at global route
 ================================================
 
@@ -227,49 +330,32 @@ in this pass: the machine holds one detailed route at a time, and G1's
 was already running. Its changes are therefore not in the flow of the base
 that this pass signs off.
 
-5.2 Repair and route-fix stages
--------------------------------
+7. Stage times
+==============
 
-On the routed wires, with parasitics extracted in a session of their own,
-the repair stage read -26.8 ps of setup at 1176 ps (+47.2 ps at 1250 ps),
-+5.8 ps of hold and 35 slew pins. In order, it:
+Measured on G1 at the default thread counts; the detailed route and the
+repair stage ran beside attempt G2's tree stage and global route and a
+local CI run, so they read longer than alone.
 
-* upsized four clock drivers whose nets were over 110 ps at SS (the free
-  tree's first level ``BUFx12`` to ``BUFx16f``, the two upper nets of the
-  matcher stage gate's subtree ``BUFx8`` to ``BUFx12``, and the first level
-  of lane 2's departure gate ``BUFx8`` to ``BUFx24`` in three rounds);
-* repaired slew with 60 buffers on 44 nets;
-* swapped 9 cells to faster flavours, which took setup from -27.0 to
-  +11.8 ps at 1176 ps with SLVT unchanged at 8.00%;
-* repaired hold at FF with the constraints at 1250 ps and 2,087 endpoint
-  nets barred: 141 delay cells, hold +10.0 ps, no barred endpoint short.
+.. table:: Run time and memory of G1's stages
 
-It added 201 cells, resized 4, moved no other cell, unrouted 191 nets and
-routed 57 more again for the cell-line step. Its detailed route ended with
-0 markers (3,523 after the first pass) in about 63 minutes with a 30.8 GB
-peak, and the stage then read -24.7 ps of setup at 1176 ps on one endpoint,
-+9.0 ps of hold and no slew pin. The hold repair may spend the 850 MHz
-grade's slack down to its margin at 1250 ps, and the one short path is
-consistent with that.
+   =======================================  ============  ==========
+   Stage                                    Time          Peak
+   =======================================  ============  ==========
+   Synthesis to placement                   23 min        1.6 GB
+   Tree stage                               13 min        1.9 GB
+   Global route                             17 min        3.0 GB
+   Detailed route (10 threads)              1 h 38 min    27.3 GB
+   Repair stage with its route              63 min        30.8 GB
+   Route-fix stage, swaps only              about 5 min   --
+   Finish and GDS                           10 min        4.0 GB
+   Own checks                               11 min        --
+   Sign-off, both grades side by side       33 min        --
+   =======================================  ============  ==========
 
-The route-fix stage swapped 2 cells on that path, which took it from
--24.7 to +8.4 ps, and routed nothing. Its first run, with the swaps made
-under the incremental global route, stopped on unrouted nets: the router
-took the swapped cells' nets as changed and dropped their wires. The swaps
-now come before the incremental route, and the stage routes whenever a net
-lacks wires (commit of this pass).
-
-A thread-count slip in one command (``FLOW_CORES=12``) changed the netlist
-stage's command line and restarted synthesis for about 30 s before it was
-stopped; it had rewritten only the canonical RTLIL and the ABC constraint
-file, both from the same inputs. The netlist stage's stamp was written
-again from its unchanged inputs, and every later stage reported its inputs
-unchanged.
-
-5.3 Finish
-----------
-
-.. code-block:: text
-
-   Grade finish       1176 ps: setup     8.4 ps  TNS       0.0 ps  failing     0  hold    9.0 ps  failing     0
-   Grade finish       1250 ps: setup    82.4 ps  TNS       0.0 ps  failing     0  hold    9.0 ps  failing     0
+The base therefore takes about 4 h 10 min from an empty work area to both
+grades' sign-off on this machine. A release run adds the ECO's route,
+finish and own checks (about 1 h 10 min for E5) and its two sign-off runs
+side by side (about 35 min), about 6 hours in all, so it cannot finish
+inside one session with anything else before it; the ECO can start from
+the base's stamped stages in the next session.

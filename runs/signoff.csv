@@ -4,19 +4,36 @@ arrowroot_sch,bench_throughput_gbps,3276.8
 arrowroot_sch,bench_uniform_throughput_gbps,2508.8
 arrowroot_sch,bench_workload_end_ns,2546.88
 arrowroot_sch,bench_workload_start_ns,546.875
-arrowroot_sch,cell_area_um2,9554.92
+arrowroot_sch,cell_area_um2,9573.07
 arrowroot_sch,core_area_um2,23617.1
 arrowroot_sch,die_area_um2,24990.9
 arrowroot_sch,excepted_endpoints,1604
 arrowroot_sch,exceptions,22
-arrowroot_sch,hold_slack_ns,0.009663
+arrowroot_sch,hold_slack_ns,0.008998
 arrowroot_sch,max_delays_ns,1.25
 arrowroot_sch,period_ns,1.25
-arrowroot_sch,power_mw,96.3331
-arrowroot_sch,setup_slack_ns,0.003843
+arrowroot_sch,power_mw,96.2452
+arrowroot_sch,setup_slack_ns,0.082398
 arrowroot_sch,synth_cells,63932
 arrowroot_sch,timed_endpoints,45896
-arrowroot_sch,wire_length_um,765805
+arrowroot_sch,wire_length_um,762560
+arrowroot_sch_850,bench_latency_max_cycles,18
+arrowroot_sch_850,bench_throughput_gbps,3483
+arrowroot_sch_850,bench_uniform_throughput_gbps,2666.7
+arrowroot_sch_850,bench_workload_end_ns,2396.1
+arrowroot_sch_850,bench_workload_start_ns,514.5
+arrowroot_sch_850,cell_area_um2,9573.07
+arrowroot_sch_850,core_area_um2,23617.1
+arrowroot_sch_850,die_area_um2,24990.9
+arrowroot_sch_850,excepted_endpoints,1604
+arrowroot_sch_850,exceptions,22
+arrowroot_sch_850,hold_slack_ns,0.008998
+arrowroot_sch_850,max_delays_ns,1.176
+arrowroot_sch_850,period_ns,1.176
+arrowroot_sch_850,setup_slack_ns,0.008398
+arrowroot_sch_850,synth_cells,63932
+arrowroot_sch_850,timed_endpoints,45896
+arrowroot_sch_850,wire_length_um,762560
 arrowroot_sch_eco,bench_latency_max_cycles,18
 arrowroot_sch_eco,bench_throughput_gbps,3276.8
 arrowroot_sch_eco,bench_uniform_throughput_gbps,2508.8

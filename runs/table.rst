@@ -62,6 +62,16 @@ is counted only once a run is routed.
    E5   ECO route    +3.8      0         +9.7      0         0         0       23,617    --
    F13  release 1.2  +3.8      0         +9.7      0         0         0       23,617    9,555
    E5   release 1.2  +3.8      0         +9.7      0         0         0       23,617    9,555
+   G1   placement    -14.6     -14.6     -11.6     -2,219    --        --      23,617    --
+   G1   tree stage   +32.1     0         +9.6      0         --        --      23,617    --
+   G1   global rte   +37.6     0         +10.0     0         0         --      23,617    --
+   G1   detail rte   -26.8     --        +5.8      --        0         0       23,617    --
+   G1   repair       -24.7     -24.7     +9.0      0         0         0       23,617    --
+   G1   route-fix    +8.4      0         +9.0      0         0         0       23,617    --
+   G1   sign-off     +8.4      0         +9.0      0         0         0       23,617    9,573
+   G1   800 MHz      +82.4     0         +9.0      0         0         0       23,617    9,573
+   G2   tree stage   +37.1     0         +9.8      0         --        --      23,617    --
+   G2   global rte   +31.2     0         +10.0     0         0         --      23,617    --
    ===  ===========  ========  ========  ========  ========  ========  ======  ========  =========
 
 P2 and P3 were rebuilt on RTL edits of ``sch_request`` and
@@ -192,3 +202,10 @@ as E4's. The rows release 1.2 are one ``make signoff`` at commit
 base stage by content stamp and ran E5's route, finish and GDS: ``signoff
 run`` with ``--record`` gave SIGNOFF PASS for both, recorded by commit
 ``76ac42e`` (release 1.2).
+
+G1 and G2 are the 850 MHz pass (record Ninth pass). Their setup figures are
+at 1176 ps, except the row "800 MHz", which is G1's sign-off in the
+configuration ``arrowroot_sch`` at 1250 ps; hold does not depend on the
+period. G1's global-route figure is the stock estimate; with the fitted
+layer capacitance it reads -13.9 ps. G2's global route takes the fitted
+estimate. G1's sign-off row at 1176 ps is ``arrowroot_sch_850``'s.

@@ -2,15 +2,16 @@
 
 Arrowroot-SCH (`arrowroot_sch`) is the crossbar scheduler and VOQ descriptor
 manager of a 32-port cell-switched fabric chip, built as one flat block in the
-ASAP7 PDK at 800 MHz. It keeps 1,024 virtual output queues in twelve 128 x 64
-register files, computes a four-iteration request-grant-accept matching every
-eight-cycle slot, issues it as the crossbar configuration, sends four
-departure descriptors per cycle and returns per-input credits. A 513-bit
-cell-buffer bus crosses the block in two pipeline stages.
+ASAP7 PDK at 800 MHz, with an 850 MHz grade of the same layout. It keeps
+1,024 virtual output queues in twelve 128 x 64 register files, computes a
+four-iteration request-grant-accept matching every eight-cycle slot, issues
+it as the crossbar configuration, sends four departure descriptors per cycle
+and returns per-input credits. A 513-bit cell-buffer bus crosses the block in
+two pipeline stages.
 
-![Final layout of run F13](runs/arrowroot_sch_layout.png)
+![Final layout of run G1](runs/arrowroot_sch_layout.png)
 
-Run F13, final database of the base revision with spare cells: the twelve
+Run G1, final database of the base revision closed at 850 MHz: the twelve
 register files (dark outlines) in three columns in the west, queue-table
 and link registers (blue), the request array (green), the matcher's
 registers (red) in the east, departure registers (purple), credit registers
@@ -20,163 +21,131 @@ grey and the routing M3 to M7 is drawn faint.
 
 ## Status
 
-**Release 1.2 (commit `76ac42e`): both revisions are signed off with
-SIGNOFF PASS from one `make signoff` on a clean checkout.** `make signoff`
-ran at commit `396d733` in the work area with no local change
-(`runs/signoff_release12.txt`); commit `76ac42e` records its figures in
-`runs/signoff.csv` and is the release (local tag `release-1.2`).
+**Base revision, run G1: SIGNOFF PASS at 800 MHz (`arrowroot_sch`, 28
+checks) with +82.4 ps of setup at SS, and 850 MHz (`arrowroot_sch_850`)
+G1_850_VERDICT.** G1 was built from an empty work area by the flow of the
+committed files, stage by stage in one work area (record Ninth pass).
+Every stage's inputs are those of commit `15382c1` and of the commits
+after it, by content stamp. It was signed off at 800 MHz at `15382c1`
+(`runs/signoff_g1.txt`), and at 850 MHz again at `f40689e`, after the
+850 MHz functional mode took `clk_ctl` at the testbench's period
+(`runs/signoff_g1_850.txt`). Both runs recorded their figures in
+`runs/signoff.csv` (`--record`). This is not a release: the ECO revision has not been redone
+on this base, and release 1.3 (one `make signoff` from an empty work area
+building the base and the ECO and signing off all four configurations) is
+the next step.
 
-| Revision | Run | Verdict | Database |
-|---|---|---|---|
-| `arrowroot_sch` (base, spare cells) | F13 | SIGNOFF PASS, 28 checks passed (release 1.2) | built from commits `ebc90f1` and `ee45842`; every stage reused by content stamp in `make signoff` at `396d733` |
-| `arrowroot_sch_eco` (metal-only ECO) | E5 | SIGNOFF PASS, 29 checks passed (release 1.2) | F13's final database with the metal-only ECO of commit `396d733`, built in that `make signoff` |
-| `arrowroot_sch_eco` (metal-only ECO) | E4 | SIGNOFF FAIL: slew at the two clock-gate enables, goals named after figures | F13's final database with the ECO of commit `ebc90f1` (`runs/signoff_e4.txt`) |
-| `arrowroot_sch` (base) | F11 | SIGNOFF PASS, 28 checks passed (release 1.1) | built from an empty work area, repair stage of commit `30f528e` |
-| `arrowroot_sch_eco` (placed ECO) | E2 | SIGNOFF PASS, 29 checks passed (release 1.1) | F11's final database with the ECO of commit `664dd8d` |
-| `arrowroot_sch` (base) | F10 | SIGNOFF PASS, 28 checks passed (release 1.0) | routed flow of commit `b07e7e1`, earlier machine |
-| `arrowroot_sch_eco` (placed ECO) | E1 | SIGNOFF PASS, 29 checks passed (release 1.0) | F10's final database with the ECO of commit `d55f8da` |
+**Release 1.2 (commit `76ac42e`, runs F13 and E5) stays the last release**:
+both revisions SIGNOFF PASS at 800 MHz from one `make signoff` on a clean
+checkout, the base with +3.8 ps of setup (record Eighth pass). It builds
+from its commit.
 
-In that command every base stage reported its inputs unchanged and was
-reused; the base's own checks and `signoff run --record` ran again and
-repeated F13's figures exactly. The ECO's cones were reused, and its
-metal-only route, finish, GDS, own checks and `signoff run --record` ran.
-`signoff run --release` then ran on both configurations at `76ac42e` in
-the same work area, with nothing open, each with its own `--out`:
-SIGNOFF PASS for `arrowroot_sch` (29 checks passed, the figures within the
-record's bounds of `runs/signoff.csv`) and for `arrowroot_sch_eco` (30
-passed), in `runs/signoff_release12_release.txt`. The ECO's `frozen` check
-passed with `base_layers` kept, and its goals of 0 cells added, resized
-and moved passed.
+| Configuration | Database | Limits | `clk_core` | Verdict |
+|---|---|---|---|---|
+| `arrowroot_sch` | base G1 | the requirements | 1.25 ns | SIGNOFF PASS, 28 checks, setup +82.4 ps, hold +9.0 ps |
+| `arrowroot_sch_850` | base G1 | 850 MHz grade | 1.176 ns | G1_850_ROW |
+| `arrowroot_sch_eco` | ECO on G1 | the requirements | 1.25 ns | not built yet (E5 on F13 signed off in release 1.2) |
+| `arrowroot_sch_eco_850` | ECO on G1 | 850 MHz grade | 1.176 ns | not built yet; its bench passes at 3,483 Gb/s |
 
-What changed from release 1.1 (record Eighth pass):
+What changed in this pass (record Ninth pass):
 
-* The base carries spare cells (Design Plan, section 11): 48 clusters on a
-  6 x 8 grid over the whole standard-cell area, each with two `INVx1`, two
-  `NAND2x1`, two `NOR2x1`, an `AND2x2`, `OR2x2`, `AOI21x1`, `OAI21x1`,
-  `AO22x1` and `BUFx2`, a `TIELOx1` that ties every spare input, a
-  `TIEHIx1`, and one `SDFHx1` spare flip-flop on the ungated `clk_core`
-  tree and in the scan chains: 720 cells, about 1% of the instances, named
-  `spare_c<column>_r<row>_*`. Every register lies within 22.1 um of a
-  cluster (`make spare-cells`, limit 25 um).
-* The ECO revision is a metal-only change (`eco/eco_metal.tcl`,
-  `ECO_METHOD = metal`, which `make signoff` runs). E5 builds the skip
-  cones from four spares of cluster `spare_c3_r1` (an `AOI21x1`, two
-  `INVx1` and the `BUFx2` that drives both clock-gate enables), with 0
-  cells added, removed, resized or moved. Sign-off keeps `base_layers`
-  (160 nets rerouted). Its GDS changes only the M1 to M7 and V1 to V6
-  masks, M1 only by via pads (`make eco-layers`, `runs/eco_layers_e5.txt`;
-  Integration Notes, section 8.1). The enables' setup slack at SS is
-  414.5 and 462.7 ps (E2: 94.1 and 142.9 ps with placed cells).
-* The tree stage splits spread leaves, puts buffers along the tree's
-  wires every 40 um and moves hold delay cells off setup-critical D inputs;
-  a new stage `route-fix` repairs what is still violated after the repair
-  stage, by ECO on the routed database. Against F11, clock-pin slew at TT
-  fell from 58.0 to 39.9 ps, port-register skew from 50.4 to 27.4 ps and
-  register skew at SS from 80.1 to 62.1 ps.
-* The hold exceptions into the synchronizers name their sending clock.
-* The setup margin fell from +7.0 ps (F11) to +3.8 ps (section Open and
-  weak points).
+* Both grades come from one constraint source, `constraints/grade.tcl`,
+  which derives the core period, the port budgets (scaled by 0.9408) and
+  every reset and crossing bound from `CORE_PERIOD_PS` (Design Plan,
+  section 12). At 1250 the constraints are release 1.2's line for line.
+  The 850 MHz functional mode clocks `clk_ctl` at 9.408 ns, the period
+  that the testbench applies, because sign-off's power and IR checks read
+  the workload against the mode's clocks.
+* The flow synthesizes and repairs at 1176 ps, and every stage after the
+  tree reports both grades.
+* The setup drift from global route to the routed wires (42 to 55 ps in
+  F11 and F13) is the estimate's capacitance: long data nets extract 14.5%
+  above the platform's per-layer figures. A fitted layer file predicts
+  G1's routed setup within 13 ps (stock estimate: 64 ps off). It is used
+  in attempt G2, not in G1's flow.
+* Threshold swaps to faster flavours of the same layout repair setup on
+  the routed database without routing (`flow/vt_assign.tcl`): 9 swaps in
+  G1's repair stage and 2 in its route-fix stage, which then routed
+  nothing. SLVT stays at 7.98%.
+* Hold repair after routing spends setup slack only down to its margin at
+  1250 ps and keeps its cells off the D inputs of the worst setup
+  endpoints (`flow/hold_repair.tcl`): G1 carries 2 hold delay cells on
+  the D inputs of its 200 worst setup endpoints at either grade, both from
+  the tree stage, whose 200 worst endpoints were others (F13: 18, one on
+  the worst path).
+* Every clock-tree pin is held to 120 ps of transition at every corner
+  (Design Plan, section 12.4); the repair stage upsized four clock
+  drivers, and G1's worst tree pin is 112.7 ps at SS, 101.4 ps at TT
+  (F13: 132.3 ps at TT).
+* `make -n signoff` starts nothing: the flow's make is called by name and
+  no recipe line that runs a tool holds `$(MAKE)`. The two grades of the
+  base are signed off side by side (`make signoff-base`).
 
-`make signoff` runs the metal-only ECO (`ECO_METHOD = metal`, the
-default). Release 1.1's placed ECO stage (`ECO_METHOD = placed`,
-`eco/eco_route.tcl`) stays in the flow and still builds on the spare-cell
-base: `make eco ECO_METHOD=placed` at `517d6fe` on F13's final database
-placed the same two cells as in E2 (an `AO21x1` and an `INVx1`), removed,
-resized and moved none, routed with 0 markers after five passes and wrote
-its GDS; the stage read +314.5 and +361.0 ps on the enables and +3.9 /
-+9.7 ps for the block. It is not a metal-only change: `signoff run --only
-frozen,goals` on it failed `base_layers` (21 changes, the fill under the
-two cells) and the goal `eco_cells_added` (2 of at most 0), and its GDS
-changes the front-end masks too (`runs/eco_layers_placed_f13.txt`). It ran
-in the work area, which was then restored to E5; it is no release.
+Open and weak points:
 
-Release 1.1 (commit `7cc6258`, runs F11 and E2) and release 1.0 (commit
-`f61db90`, runs F10 and E1) have the same RTL, constraints, testbench, ECO
-patch and limits as release 1.2, on a base without spare cells and with the
-ECO as two placed cells. Their figures are in the run table and the records
-Fifth, Sixth and Seventh pass; run F12 (record Seventh pass) rebuilt
-release 1.1 in a fresh clone from an empty work area, and its detailed
-route differed from F11's, so the router's result changes from run to run
-at a fixed thread count.
-
-Nothing is in `signoff/pending`. Open and weak points:
-
-* Setup margin on F13 is 3.8 ps at SS. The tree stage now moves hold
-  delay cells off the D inputs of the 200 worst setup endpoints (24 in
-  F13), and the routed setup before repair gained 18 ps on F11's (+2.7
-  against -15.5 ps), but the repair stage's hold repair on the routed wires
-  put 18 such cells back, one on the worst path (a 112 ps `HB4xp67` on
-  `u_request.g_row[26].snapshot_row[19]`); the next endpoints are at
-  +17.5 ps. Moving them on the routed database stopped the incremental
-  global route (GRT-0703). F11 had 112 such cells among the 200 worst.
-* F13 and E5 were not built by one `make signoff` from an empty work area:
-  F13's stages were built one by one in the work area from committed
-  files, and `make signoff` on a clean checkout reused them by content
-  stamp. Because the detailed route does not repeat (next point), a build
-  from an empty work area lands a few ps apart, and with 3.8 ps of margin
-  it could miss setup.
-* The metal-only ECO's wires run about 120 um from its spare cluster to
-  the two clock gates, far beyond the 25 um reach that the spare grid
-  plans for a change at a register. The skip change's slack allows it; a
-  change on a critical path far from a cluster could not be made in metal.
-  The stage sets aside candidates over 256 ps of estimated slew; E4's
-  unbuffered driver read 295.6 ps estimated and 342 ps routed.
-* The metal-only revision changes the M1 mask by via pads (218 polygons,
-  0.043 um2) as well as M2 to M7 and V1 to V6.
-* The detailed route does not repeat from run to run, even on one machine
-  with the same inputs, tool version and 12 threads (F11 and F12), so each
-  build ends with slightly different figures (setup +5.7, +7.0, +9.3 and
-  +5.1 ps for rebuilds of release 1.1's inputs). The cause in the router was
-  not found.
-* The repair stage estimates a net that its design repair splits with the
-  parasitics of the whole net from before; in F13 that left one scan link
-  8.4 ps short of hold, which the new `route-fix` stage repaired. That
-  stage's detailed route rereads the whole block (40 minutes for 10 cells).
-* The worst clock-tree pin at TT is a leaf buffer's input in the matcher
-  stage gate's subtree, 132.3 ps (F13); no limit applies to it.
-* The cell-line step in the repair, route-fix and ECO stages works around
-  a router fault (DRT-1231); the new routes of the rerouted nets could in
-  principle recreate the condition.
+* The ECO revision on G1 and release 1.3 are not done. The metal-only ECO
+  of release 1.2 reached its clock-gate enables over about 120 um from one
+  spare cluster, beyond the grid's 25 um reach; it is to be redone on this
+  base.
+* G1's margin at 850 MHz is +8.4 ps, set by the route-fix stage's swap
+  target of 8 ps. The router lands a few ps apart from run to run, so a
+  rebuild can land under it; its route-fix stage then swaps again.
+* The tree stage of G1 is release 1.2's: the gated subtrees are padded to
+  a target of 398.2 ps with 174 chain buffers, and mean insertion at SS is
+  380.2 ps (F13: 377.0 ps). Attempt G2 re-taps the latest subtrees (target
+  357.5 ps, 21 chain buffers) and uses the fitted layer capacitance, and
+  reads +31.2 ps at 1176 ps at global route with the fitted estimate
+  against G1's -13.9 ps; it was not routed, and its changes are not in the
+  committed flow.
+* The repair stage's hold repair, bounded at 1250 ps, left one path at
+  -24.7 ps at 1176 ps, which the route-fix stage's swaps repaired.
+* The tree stage's hold repair knows only the worst endpoints of that
+  stage, so 2 of its delay cells sit on D inputs of the final 200 worst
+  endpoints (neither on the worst path).
+* G1's detailed route took 1 h 38 min with other runs beside it; stage
+  times for planning are in the record (section 7).
+* The detailed route does not repeat from run to run, so every rebuild
+  lands a few ps apart.
 * Every figure that rests on the register files is an estimate, because
   they have only a typical Liberty view.
-* The ECO stage rereads the whole block in detailed routing (36 minutes
-  for four spares in E5).
 
 ## Targets
 
-Figures are from run F13's and run E5's sign-off in `make signoff` at
-`396d733` (release 1.2) and from run F11's and run E2's sign-off in `make
-signoff` at `855ce12` (release 1.1), unless the row names another source.
-Release 1.0's figures (F10, E1) are in the run table.
+Figures are from run G1's sign-off at commits `15382c1` (800 MHz) and
+`f40689e` (850 MHz), from `make clock-tree`, `make slvt-share`, `make
+scan-shift`, `make spare-cells` and `make report-critical` on G1's final
+database, and
+from run F13's and run E5's sign-off in `make signoff` at `396d733`
+(release 1.2), unless the row names another source. Earlier releases'
+figures are in the run table.
 
-| Target | Limit | Base (F13) | ECO (E5) | Base (F11) | ECO (E2) | Source |
+| Target | Limit | Base G1, 800 MHz | Base G1, 850 MHz | Base F13 (release 1.2) | ECO E5 (release 1.2) | Source |
 |---|---|---|---|---|---|---|
-| Sustained throughput | at least 3,276 Gb/s | 3,276.8 Gb/s | 3,276.8 Gb/s | 3,276.8 Gb/s | 3,276.8 Gb/s | sign-off bench |
+| Sustained throughput | 3,276 Gb/s (800), 3,482 Gb/s (850) | 3,276.8 Gb/s | 3,483 Gb/s | 3,276.8 Gb/s | 3,276.8 Gb/s | sign-off bench |
 | Arrival to configuration | at most 19 cycles | 18 cycles | 18 cycles | 18 cycles | 18 cycles | sign-off bench |
-| Setup, routed, both modes, SS/TT/FF | no negative slack | +3.8 ps (func, SS) | +3.8 ps (func, SS) | +7.0 ps (func, SS) | +7.2 ps (func, SS) | sign-off |
-| Hold, routed, both modes, SS/TT/FF | no negative slack | +9.7 ps (FF) | +9.7 ps (FF) | +9.6 ps (FF) | +7.8 ps (FF) | sign-off |
-| Slew, capacitance | Liberty and SDC limits | 0 pins over (worst 271.8 of 320 ps at SS) | 0 pins over (worst 271.7 of 320 ps at SS) | 0 pins over (worst 271.6 of 320 ps at SS) | 0 pins over (271.2 ps) | sign-off |
-| Clock-pin slew at TT | at most 60 ps | 39.9 ps | 39.9 ps | 58.0 ps | 58.0 ps | sign-off |
-| Port-register skew | at most 62.5 ps | 27.4 ps (SS) | 27.6 ps (SS) | 50.4 ps (SS) | 50.4 ps (SS) | sign-off |
-| Clock skew, insertion (`clk_core`, SS) | 100 ps, 450 ps | 62.1 ps, mean 377.0 ps | 62.1 ps, mean 377.1 ps | 80.1 ps, mean 379.2 ps | 80.3 ps, mean 379.3 ps | `make clock-tree` |
-| Clock skew (`clk_core`, FF) | 60 ps | 40.4 ps | 40.4 ps | 50.1 ps | 50.1 ps | `make clock-tree` |
-| Starting utilization, aspect | 48%, 1.5 | 48.0%, 1.500 | same outline | 48.0%, 1.500 | same outline | floorplan check |
-| Outline (frozen) | die 24,990 to 24,992 um2 | 24,991 um2 | 24,991 um2 | 129.816 x 192.510 um, 24,991 um2 | 24,991 um2 | sign-off goals |
-| ECO instances added, resized or moved | at most 300; metal-only: 0 | -- | 0 added, 0 resized, 0 moved | -- | 2 added, 0 resized, 0 moved | sign-off goals `eco_cells_added`, `eco_cells_resized`, `eco_cells_moved` (E2: `eco_instances`) |
-| Ports, pins, outline, macros, clock tree, placement; base layers (metal-only) | frozen on the base | -- | 0 changes, `base_layers` kept, 160 nets rerouted | -- | 0 changes (no `base_layers`) | sign-off `frozen` |
-| SLVT share | at most 30% (base), 32% (ECO) | 8.00% | 8.00% | 8.04% | 8.04% | `make slvt-share` |
-| Static IR drop | at most 3% | 0.88% (VSS), 0.97% (VDD) | 0.88% (VSS), 0.97% (VDD) | 0.95% (VSS), 0.87% (VDD) | 0.95% (VSS), 0.87% (VDD) | sign-off |
-| Power (workload, TT) | none set | 96.3 mW | 96.3 mW | 96.0 mW | 96.0 mW | sign-off |
-| Routing layers | M1 to M7 | none above M7 | none above M7 | none above M7 | none above M7 | sign-off routing |
+| Setup, routed, both modes, SS/TT/FF | no negative slack | +82.4 ps (func, SS) | G1_850_SETUP | +3.8 ps (func, SS) | +3.8 ps (func, SS) | sign-off |
+| Hold, routed, both modes, SS/TT/FF | no negative slack | +9.0 ps (FF) | G1_850_HOLD | +9.7 ps (FF) | +9.7 ps (FF) | sign-off |
+| Slew, capacitance | Liberty and SDC limits | 0 pins over | G1_850_ELEC | 0 pins over | 0 pins over | sign-off |
+| Clock-pin slew at TT | at most 60 ps | 39.5 ps | same tree | 39.9 ps | 39.9 ps | sign-off |
+| Port-register skew | at most 62.5 ps (800), 58.8 ps (850) | 36.7 ps (SS) | same tree | 27.4 ps (SS) | 27.6 ps (SS) | sign-off |
+| Clock tree transition, every tree pin | at most 120 ps at SS, TT, FF | 112.7 ps (SS), 101.4 ps (TT) | same tree | 132.3 ps at TT, no limit then | same | `make clock-tree` |
+| Clock skew, insertion (`clk_core`, SS) | 100 ps, 450 ps | 57.8 ps, mean 380.2 ps | same tree | 62.1 ps, mean 377.0 ps | 62.1 ps, mean 377.1 ps | `make clock-tree` |
+| Clock skew (`clk_core`, FF) | 60 ps | 47.0 ps | same tree | 40.4 ps | 40.4 ps | `make clock-tree` |
+| Hold delay cells on D of the 200 worst setup endpoints | none planned | 2 | 2 | 18 | 18 | `make report-critical` (F13: run record) |
+| Outline (frozen) | die 24,990 to 24,992 um2 | 24,991 um2 | 24,991 um2 | 24,991 um2 | 24,991 um2 | sign-off goals |
+| SLVT share | at most 30% (base), 32% (ECO) | 7.98% | same database | 8.00% | 8.00% | `make slvt-share` |
+| Static IR drop | at most 3% | 0.90% | G1_850_IR | 0.97% | 0.97% | sign-off |
+| Power (workload, TT) | none set | 96.2 mW | G1_850_POWER | 96.3 mW | 96.3 mW | sign-off |
+| Routing layers | M1 to M7 | none above M7 | same database | none above M7 | none above M7 | sign-off routing |
 | DRC | no error beyond a stock block's | passes | passes | passes | passes | sign-off |
 | Routing, LVS | clean | clean | clean | clean | clean | sign-off |
-| Equivalence | final netlist to synthesized RTL | proved | proved (patched RTL) | proved | proved (patched RTL) | sign-off |
-| Line and branch coverage | at least 90% | 99.5%, 98.7% | 99.5%, 98.7% (patched RTL) | 99.5%, 98.7% | 99.5%, 98.7% (patched RTL) | sign-off |
-| Mutants caught | at least 85% of all, 70% of control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (patched RTL) | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (patched RTL) | sign-off |
-| Synthesized instances | limits file 100,000, sign-off ceiling 150,000 (plan: about 64,000) | 63,932 (59,435 without buffers and ties) | 63,643 (59,342) | 63,932 (59,435 without buffers and ties) | 63,643 (59,342) | sign-off |
-| Routed instances | plan: about 72,000 | 70,228 placed cells (720 spare cells among them) | 70,228 placed cells (4 spare cells used) | 70,039 placed cells | 70,041 placed cells | `make slvt-share` |
-| Scan | nine chains | 9 chains, 10,596 flip-flops shift (48 spare) | same as F13 | 9 chains, 10,548 flip-flops shift | same | `make scan-shift` |
-| Spare cells | about 1% of instances (Design Plan, section 11) | 720 in 48 clusters, every register within 22.1 um (limit 25 um) | F13's, 4 used (cluster `spare_c3_r1`) | none | none | `make spare-cells` |
+| Equivalence | final netlist to synthesized RTL | proved | proved | proved | proved (patched RTL) | sign-off |
+| Line and branch coverage | at least 90% | 99.5%, 98.7% | 99.5%, 98.7% | 99.5%, 98.7% | 99.5%, 98.7% (patched RTL) | sign-off |
+| Mutants caught | at least 85% of all, 70% of control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (patched RTL) | sign-off |
+| Synthesized instances | limits file 100,000 | 63,932 | same netlist | 63,932 | 63,643 | sign-off |
+| Routed instances | plan: about 72,000 | 70,428 placed cells (720 spare cells among them) | same database | 70,228 | 70,228 | sign-off, `make slvt-share` |
+| Scan | nine chains | 9 chains, 10,596 flip-flops shift | same database | same | same | `make scan-shift` |
+| Spare cells | about 1% of instances | 720 in 48 clusters | same database | 720 in 48 clusters | F13's, 4 used | `make spare-cells` |
 
 ## RTL freeze
 
@@ -197,7 +166,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | `doc/models.rst` | Murphi models of the credit messages and the queue pipeline |
 | `doc/verification.rst` | Reference model, test plan, coverage and mutants |
 | `doc/checks.rst` | The project's own checks |
-| `runs/` | Run table, run records (First full pass, Second to Eighth pass, ECO revision), sign-off output of F9, F10, release 1.0, F11, release 1.1, F12, F13, E4 and release 1.2, worst paths of F9, F10, E1, F11, E2, F12, F13 and E5, the ECO layer reports of E2, E5 and the placed stage on F13, layout picture |
+| `runs/` | Run table, run records (First full pass, Second to Ninth pass, ECO revision), sign-off output of F9, F10, release 1.0, F11, release 1.1, F12, F13, E4, release 1.2 and G1 at both grades, worst paths of F9, F10, E1, F11, E2, F12, F13, E5 and G1 at both grades, the ECO layer reports of E2, E5 and the placed stage on F13, layout picture |
 
 ## Tools
 
@@ -212,7 +181,7 @@ also needs Debian's `rumur`.
 | Command | Result |
 |---|---|
 | `make ci` | The test command: function checks with mutants and coverage, the flow through global placement with its checks, the early sign-off run and the own checks |
-| `make signoff` | Both revisions from a clean checkout to GDS: for the base, the own checks on the final database (`make signoff-checks`) and `signoff run` with `--record` (figures in `runs/signoff.csv`); then the same for the ECO revision (`make signoff-eco`) |
+| `make signoff` | Both revisions from a clean checkout to GDS: for the base, the own checks on the final database (`make signoff-checks`) and `signoff run` with `--record` at both grades side by side (`make signoff-base`, figures in `runs/signoff.csv`); then the ECO revision (`make signoff-eco`). Misses are collected in `build/signoff/status.txt` and fail the command at its end; `make -n signoff` runs nothing |
 | `make bench` | Testbench, coverage and mutants through `signoff` |
 | `make place` | Synthesis, floorplan, power grid, scan and placement in `build/flow` |
 | `make cts`, `global-route`, `route`, `route-repair`, `route-fix`, `finish`, `gds` | The later stages, each from the saved database of the one before; the tree stage splits spread leaves, balances the gated subtrees, reorders the scan chains by clock leaf before hold repair and moves hold delay cells off setup-critical D inputs, `route-repair` repairs on the routed wires, and `route-fix` repairs what is still violated by ECO on the routed database |
@@ -221,29 +190,22 @@ also needs Debian's `rumur`.
 | `make density-map` | Cell area per 10 um bin of a database |
 | `make layout-picture` | The layout picture from the final database |
 | `make views`, `views-eco` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner and SDC per mode in `build/views` and `build/views/eco` (section Hand-off views) |
-| `make checks` | Four-state reset simulation, scan shift, SLVT share, bus stages, clock tree and spare cells |
+| `make checks` | Four-state reset simulation, scan shift, SLVT share, bus stages, clock tree (with the 120 ps transition limit on every tree pin) and spare cells |
+| `make report-critical` | Hold delay cells on the D inputs of the 200 worst setup endpoints and the worst path's threshold mix, at both grades, on the final database |
 | `make check-floorplan` | Outline, keep-outs, pin edges, macro rows, chains and layers |
 | `make model` | Both Murphi models (outside CI) |
 
 Each flow stage restarts from the saved database of the stage before and is
-rebuilt only when the content of its inputs changes. Detailed routing takes
-most of a full build at its own 12 threads: 2 hours 14 minutes and 29.4 GB
-for F10, 59 minutes and 37.0 GB for F11 on another machine. The repair
-stage's and the ECO's detailed routes each read the whole block again
-(1 hour 19 minutes and 31.5 GB for F10's repair stage, 33 minutes and
-31.3 GB for F11's, 1 hour 5 minutes and 31.2 GB for the ECO E1, 34
-minutes and 31.0 GB for E2), so no two detailed routes should run at once
-on a 48 GB machine. F11's whole base build and sign-off, from an empty work
-area, took about 2 hours 50 minutes of run time on that machine, without
-its two stopped repair routes; the ECO's cones, route, finish and GDS took
-about 50 minutes more, and its sign-off about 30. F13's detailed route took
-1 hour 7 minutes and 29.6 GB, its repair stage's route 39 minutes and
-31.8 GB, and its route-fix stage's 40 minutes and 31.1 GB (for 10 cells);
-its sign-off took 18 minutes at 12 threads. In `make signoff` at
-`396d733`, with every base stage reused, the base's own checks and
-sign-off took 21 minutes at 14 threads, the metal-only ECO's route 36
-minutes and 31.0 GB (E5), and the ECO's finish, GDS, own checks and
-sign-off about 35 minutes: about 2 hours in all.
+rebuilt only when the content of its inputs changes. The thread counts are
+part of each stage's command and so of its stamp: G1 was built with the
+defaults (`FLOW_CORES` 8, `ROUTE_CORES` 10), and another count builds the
+stage again. G1's stages took, with other runs beside some of them:
+synthesis to placement 23 minutes, the tree stage 13 minutes (1.9 GB),
+global route 17 minutes (3.0 GB), detailed route 1 hour 38 minutes
+(27.3 GB), the repair stage 63 minutes (30.8 GB), the route-fix stage with
+swaps only about 5 minutes, finish and GDS 10 minutes (4.0 GB), the own
+checks 11 minutes and both grades' sign-off side by side about 33 minutes.
+No two detailed routes should run at once on a 48 GB machine.
 
 ## Hand-off views
 
@@ -253,7 +215,7 @@ without their driving cells (Arrowroot-SCH Integration Notes, section 10).
 
 | Revision | Command | Database | Folder |
 |---|---|---|---|
-| `arrowroot_sch` | `make views` | F13's final database, the one that `make signoff` at `396d733` signed off (release 1.2) | `build/views` |
+| `arrowroot_sch` | `make views` | F13's final database, the one that `make signoff` at `396d733` signed off (release 1.2); not yet rebuilt from G1 | `build/views` |
 | `arrowroot_sch_eco` | `make -o eco views-eco` | E5's final database from that `make signoff` (release 1.2) | `build/views/eco` |
 
 Both were run in the work area after that `make signoff`, beside the
