@@ -319,8 +319,9 @@ and expects a skew failure at both corners with that ``rclk`` pin as the
 latest sink. The bad input ``tests/cases/clock_tree_leaf_weak.tcl`` gives
 the clock buffer that drives the most register clock pins the master
 ``HB1xp67``, a delay cell of weak drive, and the same target expects a slew
-failure at SS (223.7 ps on run G1's global-routed database, whose own tree
-failed the limit at 144.8 ps before the repair stage's upsizing).
+failure at SS (214.7 ps on run G1's final database, which itself passes
+with 112.7 ps; G1's global-routed database failed the limit at 144.8 ps
+before the repair stage's upsizing).
 
 7. Spare cells
 ==============

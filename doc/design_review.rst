@@ -256,7 +256,8 @@ the testbench runs (``+test=NAME``).
        mode now clocks ``clk_ctl`` at 9.408 ns, tighter than specified
        (plan, section 12.1).
      - ``arrowroot_sch_850`` and ``arrowroot_sch_eco_850`` bench PASS at
-       3,483 Gb/s; G1's sign-off at 850 MHz (record Ninth pass)
+       3,483 Gb/s; G1's sign-off at 850 MHz: power and IR pass (100.7 mW,
+       0.94%), SIGNOFF PASS (record Ninth pass, section 5.5)
    * - K2
      - 850 MHz plan review: shift mode kept its reset and crossing bounds at
        1,250 ps, over the 1.176 ns limit on the longest ``set_max_delay``,

@@ -273,7 +273,8 @@ with two RVT cells, ten LVT and twenty SLVT on it.
    SLVT share                                      8.00%               7.98%
    Placed cells                                    70,228              70,428
    Power (workload, TT, 800 MHz)                   96.3 mW             96.2 mW
-   Static IR drop (800 MHz)                        0.97%               0.90%
+   Power (workload, TT, 850 MHz)                   --                  100.7 mW
+   Static IR drop (800, 850 MHz)                   0.97%, --           0.90%, 0.94%
    ==============================================  ==================  ==================
 
 F13's figures at 1176 ps are its final database and SPEF timed with the
@@ -281,6 +282,24 @@ F13's figures at 1176 ps are its final database and SPEF timed with the
 report-critical``; G1's two cells on D (``hold12976``, ``hold12990``) were
 put there by the tree stage's hold repair, on endpoints that were not among
 the 200 worst at that stage.
+
+5.5 Sign-off at 850 MHz with the bench's control period
+-------------------------------------------------------
+
+``arrowroot_sch_850`` ran again on the same database with the functional
+mode's ``clk_ctl`` at 9.408 ns:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 948 s
+   PASS  ir           2 of 2 items passed, 1397 s
+   SIGNOFF PASS arrowroot_sch_850: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... power_mw=100.69 period_ns=1.176 setup_slack_ns=0.008398 hold_slack_ns=0.008998 ... max_delays_ns=1.176
+
+Power at 850 MHz is 100.7 mW on the workload at TT against 96.2 mW at
+800 MHz (+4.6%), and the static IR drop 0.94% against 0.90%, both well
+inside the 3% limit. Both grades therefore give SIGNOFF PASS on G1, with
++8.4 ps of setup at 850 MHz and +82.4 ps at 800 MHz.
 
 6. Attempt G2: tree stage judged at global route
 ================================================

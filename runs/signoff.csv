@@ -30,6 +30,7 @@ arrowroot_sch_850,exceptions,22
 arrowroot_sch_850,hold_slack_ns,0.008998
 arrowroot_sch_850,max_delays_ns,1.176
 arrowroot_sch_850,period_ns,1.176
+arrowroot_sch_850,power_mw,100.686
 arrowroot_sch_850,setup_slack_ns,0.008398
 arrowroot_sch_850,synth_cells,63932
 arrowroot_sch_850,timed_endpoints,45896

@@ -23,7 +23,7 @@ grey and the routing M3 to M7 is drawn faint.
 
 **Base revision, run G1: SIGNOFF PASS at 800 MHz (`arrowroot_sch`, 28
 checks) with +82.4 ps of setup at SS, and 850 MHz (`arrowroot_sch_850`)
-G1_850_VERDICT.** G1 was built from an empty work area by the flow of the
+SIGNOFF PASS (28 checks) with +8.4 ps.** G1 was built from an empty work area by the flow of the
 committed files, stage by stage in one work area (record Ninth pass).
 Every stage's inputs are those of commit `15382c1` and of the commits
 after it, by content stamp. It was signed off at 800 MHz at `15382c1`
@@ -43,7 +43,7 @@ from its commit.
 | Configuration | Database | Limits | `clk_core` | Verdict |
 |---|---|---|---|---|
 | `arrowroot_sch` | base G1 | the requirements | 1.25 ns | SIGNOFF PASS, 28 checks, setup +82.4 ps, hold +9.0 ps |
-| `arrowroot_sch_850` | base G1 | 850 MHz grade | 1.176 ns | G1_850_ROW |
+| `arrowroot_sch_850` | base G1 | 850 MHz grade | 1.176 ns | SIGNOFF PASS, 28 checks, setup +8.4 ps, hold +9.0 ps |
 | `arrowroot_sch_eco` | ECO on G1 | the requirements | 1.25 ns | not built yet (E5 on F13 signed off in release 1.2) |
 | `arrowroot_sch_eco_850` | ECO on G1 | 850 MHz grade | 1.176 ns | not built yet; its bench passes at 3,483 Gb/s |
 
@@ -123,9 +123,9 @@ figures are in the run table.
 |---|---|---|---|---|---|---|
 | Sustained throughput | 3,276 Gb/s (800), 3,482 Gb/s (850) | 3,276.8 Gb/s | 3,483 Gb/s | 3,276.8 Gb/s | 3,276.8 Gb/s | sign-off bench |
 | Arrival to configuration | at most 19 cycles | 18 cycles | 18 cycles | 18 cycles | 18 cycles | sign-off bench |
-| Setup, routed, both modes, SS/TT/FF | no negative slack | +82.4 ps (func, SS) | G1_850_SETUP | +3.8 ps (func, SS) | +3.8 ps (func, SS) | sign-off |
-| Hold, routed, both modes, SS/TT/FF | no negative slack | +9.0 ps (FF) | G1_850_HOLD | +9.7 ps (FF) | +9.7 ps (FF) | sign-off |
-| Slew, capacitance | Liberty and SDC limits | 0 pins over | G1_850_ELEC | 0 pins over | 0 pins over | sign-off |
+| Setup, routed, both modes, SS/TT/FF | no negative slack | +82.4 ps (func, SS) | +8.4 ps (func, SS) | +3.8 ps (func, SS) | +3.8 ps (func, SS) | sign-off |
+| Hold, routed, both modes, SS/TT/FF | no negative slack | +9.0 ps (FF) | +9.0 ps (FF) | +9.7 ps (FF) | +9.7 ps (FF) | sign-off |
+| Slew, capacitance | Liberty and SDC limits | 0 pins over | 0 pins over | 0 pins over | 0 pins over | sign-off |
 | Clock-pin slew at TT | at most 60 ps | 39.5 ps | same tree | 39.9 ps | 39.9 ps | sign-off |
 | Port-register skew | at most 62.5 ps (800), 58.8 ps (850) | 36.7 ps (SS) | same tree | 27.4 ps (SS) | 27.6 ps (SS) | sign-off |
 | Clock tree transition, every tree pin | at most 120 ps at SS, TT, FF | 112.7 ps (SS), 101.4 ps (TT) | same tree | 132.3 ps at TT, no limit then | same | `make clock-tree` |
@@ -134,8 +134,8 @@ figures are in the run table.
 | Hold delay cells on D of the 200 worst setup endpoints | none planned | 2 | 2 | 18 | 18 | `make report-critical` (F13: run record) |
 | Outline (frozen) | die 24,990 to 24,992 um2 | 24,991 um2 | 24,991 um2 | 24,991 um2 | 24,991 um2 | sign-off goals |
 | SLVT share | at most 30% (base), 32% (ECO) | 7.98% | same database | 8.00% | 8.00% | `make slvt-share` |
-| Static IR drop | at most 3% | 0.90% | G1_850_IR | 0.97% | 0.97% | sign-off |
-| Power (workload, TT) | none set | 96.2 mW | G1_850_POWER | 96.3 mW | 96.3 mW | sign-off |
+| Static IR drop | at most 3% | 0.90% | 0.94% | 0.97% | 0.97% | sign-off |
+| Power (workload, TT) | none set | 96.2 mW | 100.7 mW | 96.3 mW | 96.3 mW | sign-off |
 | Routing layers | M1 to M7 | none above M7 | same database | none above M7 | none above M7 | sign-off routing |
 | DRC | no error beyond a stock block's | passes | passes | passes | passes | sign-off |
 | Routing, LVS | clean | clean | clean | clean | clean | sign-off |
