@@ -38,6 +38,11 @@ patch on a base without spare cells, with the ECO as two placed cells that
 change the base layers; releases 1.0 and 1.1 are described in the run
 records.
 
+Run G1 (record Ninth pass) is a base revision closed at 850 MHz and signed
+off at both grades (``arrowroot_sch`` and ``arrowroot_sch_850``). It has
+no ECO revision yet and is not a release, so the hand-off figures below
+stay those of release 1.2 unless a row names G1.
+
 2. Pins and edges
 =================
 
