@@ -42,15 +42,15 @@ closed before any routed build:
    figures: timed_endpoints=45896 exceptions=22 excepted_endpoints=1604 max_delays_ns=1.176
 
 The bench ran ``clk_ctl`` at 9.408 ns against the design file's period
-(review S1), and the ``sdc`` check passed in mode ``shift`` with every
-bound at 1,176 ps (review S2). The same runs of ``arrowroot_sch`` passed
+(design review K1), and the ``sdc`` check passed in mode ``shift`` with every
+bound at 1,176 ps (design review K2). The same runs of ``arrowroot_sch`` passed
 with 3,276.8 Gb/s and ``max_delays_ns=1.25``.
 
 3. Setup drift from global route to the routed wires
 ====================================================
 
 F11 and F13 lost 42 to 55 ps of setup between the global-route estimate and
-the routed extraction (review S3). On F13's databases, timed with the
+the routed extraction (design review K3). On F13's databases, timed with the
 constraints at 1250 ps, the global-route estimate read +45.2 ps at SS and
 the extraction of the routed, not yet repaired database +2.7 ps. The two
 hold the same 69,998 logic cells in the same places; they differ only in
@@ -171,8 +171,9 @@ G1's global-routed database in a timing session of its own. It read
 -13.9 ps where the routed extraction read -26.8 ps, against +37.6 ps from
 the stock estimate: the fit, made on F13, predicted G1's routed setup
 within 13 ps where the stock estimate missed it by 64 ps. The drift of
-review S3 is therefore the estimate's capacitance, and a step judged at
-global route with the fitted layers needs no 55 ps allowance.
+design review K3 is therefore the estimate's capacitance. A step judged at
+global route with the fitted layers needs an allowance of about the 13 ps
+that remain, which the clock nets' estimate carries, rather than 55 ps.
 
 Detailed route ended with 0 markers after the 6th pass (29,387, 4,995 and
 3,707 after the first three) in 1 h 38 min at 10 threads with a 27.3 GB
