@@ -45,12 +45,24 @@ module sch_ctl_port (
     end
   end
 
-  // The requester holds these while ctl_req is high, so they are stable
-  // whenever the crossing request is up and need no reset.
+  // The operands are taken with the request: only out of reset, while
+  // ctl_req is high and at an edge after which the machine is in IDLE. The
+  // machine enters BUSY only at the edge after one that sampled ctl_req high
+  // in that way, so the operands of the access are loaded a clk_ctl cycle
+  // before the crossing request rises, and they hold through BUSY, DONE and
+  // a control reset. A requester that lowers ctl_req and changes its
+  // operands during a control reset therefore cannot change the access that
+  // the core performs. They need no reset.
+  logic operand_load;
+
+  assign operand_load = !reset && ctl_req && state_next == IDLE;
+
   always_ff @(posedge clk) begin
-    write      <= ctl_we;
-    address    <= ctl_addr;
-    write_data <= ctl_wdata;
+    if (operand_load) begin
+      write      <= ctl_we;
+      address    <= ctl_addr;
+      write_data <= ctl_wdata;
+    end
   end
 
   // --------------------------------------------------------------------------
