@@ -120,9 +120,10 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] 
 set_false_path -hold -from [get_clocks clk_core] -to [get_pins {u_ctl_port.u_acknowledge_sync.stage1*/D}]
 
 # Held address, write flag and write data
-# The requester holds these while the request is up, so their registers are
-# still when clk_core samples them two synchronizer stages after the request
-# level. The bound keeps them within one period of the request.
+# The control side loads these with the request, at least a clk_ctl cycle
+# before the request level rises, and holds them until the port is idle
+# again, so clk_core samples them still, two synchronizer stages after the
+# request level. The bound keeps them within one period of the request.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells {u_ctl_port.write* u_ctl_port.address*}] -to [get_clocks clk_core]
 set_false_path -hold -from [get_cells {u_ctl_port.write* u_ctl_port.address*}] -to [get_clocks clk_core]
 
