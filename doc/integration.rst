@@ -273,8 +273,7 @@ slot m+1 as in any other slot.
 
 In the base revision the crossbar sees no connection in slot m+1. Because
 the pointers still move, a repeating pattern of skips can pass the same VOQ
-over for good (Arrowroot-SCH Queue Protocol Models, section 6.1, F1), so in
-this revision service is bounded only across slots that are not skipped.
+over for good (Arrowroot-SCH Queue Protocol Models, section 6.1, F1).
 
 In the ECO revision the configuration on the pins in slot m+1 is exactly
 that of slot m. After several skips in a row it is the last configuration

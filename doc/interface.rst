@@ -206,7 +206,8 @@ latency without contention is therefore 18 cycles.
 An arrival is the cycle in which ``arr_valid[g]`` is high. Its checks are
 made in the next cycle, in the order of the table, and the first one that
 fails names the drop. ``ready`` is the ready flag in the arrival's own cycle.
-``held`` is the input's occupancy (5.2) in the cycle after the arrival.
+``held`` is the occupancy (5.2) of input 8g + c in the cycle after the
+arrival.
 
 ========  ================================================  ===============  ==============
 Reason    Condition                                         Credit returned  Counter
@@ -326,6 +327,9 @@ instead at the end of a skipped slot (7.4).
   (mod 32).
 * Every other pointer stays.
 
+These rules bound no VOQ's wait once the free outputs change from slot to
+slot.
+
 7.4 Results and slot skip
 -------------------------
 
@@ -426,9 +430,11 @@ undefined until the first beat after power-up.
 The control port is a four-phase request and acknowledge on ``clk_ctl``. The
 requester raises ``ctl_req`` with ``ctl_we``, ``ctl_addr`` and ``ctl_wdata``
 and holds all four until ``ctl_ack`` rises. It then lowers ``ctl_req``, and
-the block lowers ``ctl_ack`` in the next cycle. Each request gets exactly one
+the block lowers ``ctl_ack`` at the second ``clk_ctl`` edge after ``ctl_req``
+falls. Each request gets exactly one
 acknowledge. ``ctl_rdata`` holds the read data from the rising edge of
-``ctl_ack`` until the next acknowledge, and is 0 after a write.
+``ctl_ack`` until the next acknowledge, and is 0 after a write. ``clk_ctl``
+may stop while ``ctl_req`` and ``ctl_ack`` are low and ``rst_ctl_n`` is high.
 
 The control side registers all the inputs on every ``clk_ctl`` edge and runs
 the machine of the table. The crossing request and acknowledge are levels,
@@ -463,7 +469,8 @@ Address      Name              Access  Reset        Contents
 ===========  ================  ======  ===========  ============================================
 0x000        ID                RO      0x41525301   Block identification
 0x001        STATUS            RO      --           [0] ready flag, [1] sweep in progress,
-                                                    [12:8] cells per input (16)
+                                                    [12:8] cells per input (16, or 8 with
+                                                    64-row link banks)
 0x002        INPUT_ENABLE      RW      0xFFFFFFFF   Input i may be matched
 0x003        OUTPUT_ENABLE     RW      0xFFFFFFFF   Output j may be matched
 0x004        ERROR_STATUS      W1C     0            Sticky drop reasons: [0] NOTREADY,
@@ -485,7 +492,8 @@ counting every lane. DEPARTURE_COUNT adds the number of ``dep_valid`` bits
 high in a cycle at its end. SKIP_COUNT adds one at the end of slot cycle 7 of
 a skipped slot. ERROR_STATUS bits are set with their drop counter. Enables
 are read by the matcher at the end of slot cycle 7, so a write takes effect
-from the next slot after it.
+from the next slot after it. A write performed in slot cycle 7 first steers
+the matching of the slot after the next one.
 
 11. Collisions and order
 ========================

@@ -283,8 +283,7 @@ The message model with a wait that runs across skips found a three-slot
 pattern under which VOQ(0,0) is never matched, although output 0 is ready in
 every slot. The ECO revision, which holds the pointers on a skip, serves the
 same VOQ within two slots that are not skipped, and its run passes with the
-wait running across skips. In the base revision, service is therefore
-bounded only across slots that are not skipped.
+wait running across skips.
 
 F2. With the wait bound set to one slot, the model found a VOQ that waits two
 slots with its output ready. The bound of two slots is the property that is
