@@ -122,11 +122,18 @@ A core reset alone does the following.
 3.2 Control reset
 -----------------
 
-``rst_ctl_n`` passes two flip-flops on ``clk_ctl`` and resets the control
-side of the control port in the same way. A control reset alone abandons the
-access in progress. ``ctl_ack`` falls and ``ctl_rdata`` is cleared. An access
-whose request had already reached the core may have been performed without
-an acknowledge. The core drops its own acknowledge once it sees the request
+``rst_ctl_n`` passes two flip-flops on ``clk_ctl``. The control side is in
+reset in every cycle in which the second flip-flop holds 0. At the end of
+each such cycle the registered request and the acknowledge synchronizer take
+0, the machine of 10.1 takes IDLE, so the crossing request and ``ctl_ack``
+are low, and ``ctl_rdata`` is cleared. The operand registers keep their
+contents (3.4).
+
+A control reset alone abandons the access in progress. The requester may
+lower ``ctl_req`` and change ``ctl_we``, ``ctl_addr`` and ``ctl_wdata`` in any
+cycle of a control reset. An access whose request had already reached the
+core may have been performed without an acknowledge, with the operands of its
+own request. The core drops its own acknowledge once it sees the request
 fall. Traffic through the core is not affected.
 
 3.3 Minimum reset lengths
@@ -154,7 +161,8 @@ The following registers keep their contents through a core reset and are
 undefined after power-up until first loaded: the two data stages of the
 pass-through bus, the descriptor register of each departure lane, and the
 core's read-data register of the control port. The valid bits of the first
-two are reset. The read-data register keeps its value so that a core reset
+two are reset. On the control side the operand registers of the control port
+have no reset and are loaded only with a request (10.1). The read-data register keeps its value so that a core reset
 that begins after an access, while the control side is still synchronizing
 the acknowledge, cannot clear the data of an acknowledged read. Memory contents are not reset. Queue-table rows are
 written by the sweep and link entries are written before they are read.
@@ -436,9 +444,14 @@ acknowledge. ``ctl_rdata`` holds the read data from the rising edge of
 ``ctl_ack`` until the next acknowledge, and is 0 after a write. ``clk_ctl``
 may stop while ``ctl_req`` and ``ctl_ack`` are low and ``rst_ctl_n`` is high.
 
-The control side registers all the inputs on every ``clk_ctl`` edge and runs
-the machine of the table. The crossing request and acknowledge are levels,
-each through a two-stage synchronizer of the receiving clock.
+The control side registers ``ctl_req`` on every ``clk_ctl`` edge and runs the
+machine of the table. It takes ``ctl_we``, ``ctl_addr`` and ``ctl_wdata`` only
+at an edge out of reset at which ``ctl_req`` is high and after which the
+machine is in IDLE, and holds them through BUSY, DONE and a control reset. The
+operands of an access are therefore loaded at least a cycle before the crossing request
+rises and stay unchanged until the machine is idle again. The crossing request
+and acknowledge are levels, each through a two-stage synchronizer of the
+receiving clock.
 
 =======  ====================================  ============================================
 State    Leaves when                           Action

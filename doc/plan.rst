@@ -448,9 +448,10 @@ from ``rst_core_n`` and ``rst_ctl_n``       synchronizer. A hold miss there can 
 Maximum delay of one period, no hold check    The request and acknowledge levels enter two-stage
 into the two synchronizer first stages,     synchronizers of the receiving clock. Each exception names
 from the other clock only                   the sending clock (``-from [get_clocks ...]``).
-Maximum delay of one period, no hold check    The control side holds address, write flag and write data
-from the held control operands to           while the request is up, and the core samples them two
-``clk_core``                                synchronizer stages after the request level.
+Maximum delay of one period, no hold check    The control side loads address, write flag and write data
+from the held control operands to           with the request, at least a cycle before the request level
+``clk_core``                                rises, and holds them until the port is idle again. The core
+                                            samples them two synchronizer stages after the request level.
 Maximum delay of one period, no hold check    The core loads the read data at the edge that raises the
 from the core read data to ``clk_ctl``      acknowledge and holds it until the next access, so the
                                             control side samples it only after the acknowledge has

@@ -83,16 +83,18 @@ next one.
 3.1 Control side
 ----------------
 
-The flip-flops of ``sch_ctl_port`` are listed below. All run on ``clk_ctl``
-and reset with the control reset.
+The flip-flops of ``sch_ctl_port`` are listed below. All run on ``clk_ctl``,
+and those with a reset value reset with the control reset. The operand
+registers load only out of reset, while ``ctl_req`` is high, at an edge after
+which the machine is in IDLE, and hold through BUSY, DONE and a control reset.
 
 ==========================  =====  =========  ======================================
 Register                    Bits   Reset      Loads
 ==========================  =====  =========  ======================================
 ``port_request``            1      0          ``ctl_req``, every edge
-``write``                   1      none       ``ctl_we``, every edge
-``address``                 12     none       ``ctl_addr``, every edge
-``write_data``              32     none       ``ctl_wdata``, every edge
+``write``                   1      none       ``ctl_we``, with the request
+``address``                 12     none       ``ctl_addr``, with the request
+``write_data``              32     none       ``ctl_wdata``, with the request
 ``state``                   2      IDLE       IDLE, BUSY, DONE
 ``u_acknowledge_sync``      2      0          Core acknowledge
 ``ctl_rdata``               32     0          ``core_read_data`` on leaving BUSY

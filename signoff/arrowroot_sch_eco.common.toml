@@ -60,14 +60,14 @@ scheme = "reset"
 from   = ["rst_core_n"]
 to     = ["u_reset_core.stage1"]
 modes  = ["func"]
-reason = "asynchronous assertion, release through the two-stage reset synchronizer of clk_core"
+reason = "assertion and release both pass the two-stage reset synchronizer of clk_core, whose output resets the domain synchronously"
 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_ctl_n"]
 to     = ["u_reset_ctl.stage1"]
 modes  = ["func"]
-reason = "asynchronous assertion, release through the two-stage reset synchronizer of clk_ctl"
+reason = "assertion and release both pass the two-stage reset synchronizer of clk_ctl, whose output resets the domain synchronously"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -77,7 +77,7 @@ reason = "four-phase request and acknowledge of the control port, each a single 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ctl_port.address", "u_ctl_port.write", "u_ctl_port.write_data"]
-reason = "held by the control side from before the request rises until the acknowledge is seen, and taken by the core only on the synchronized request"
+reason = "loaded with the request a clk_ctl cycle before the crossing request rises, held until the port is idle again and through a control reset, and taken by the core only on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
