@@ -12,7 +12,7 @@ ECO_RESULTS  := $(FLOW_WORK)/results/asap7/arrowroot_sch/eco
 ECO_LOGS     := $(FLOW_WORK)/logs/asap7/arrowroot_sch/eco
 ECO_REPORTS  := $(FLOW_WORK)/reports/asap7/arrowroot_sch/eco
 
-.PHONY: eco-rtl eco-bench eco-synth eco-route eco eco-layers views-eco signoff-eco signoff-eco-checks signoff-eco-run
+.PHONY: eco-rtl eco-bench eco-synth eco-route eco eco-layers views-eco views-eco-850 signoff-eco signoff-eco-checks signoff-eco-run
 
 # rtl/ and tb/ stay frozen so that make still builds the base. The design
 # files of both grades name their files from the project root, so the
@@ -95,9 +95,12 @@ eco-layers: eco
 	$(or $(PYTHON_EXE),python3) scripts/gds_layer_diff.py $(FLOW_RESULTS)/6_final.gds \
 	  $(ECO_RESULTS)/6_final.gds $(ECO_LAYERS_REPORT)
 
-# Hand-off views of the ECO revision, as the base's
+# Hand-off views of the ECO revision at both grades, as the base's
 views-eco: eco
-	$(call view_set,$(VIEWS_DIR)/eco,$(ECO_RESULTS),arrowroot_sch_eco,$(ECO_LATER))
+	$(call view_set,$(VIEWS_DIR)/eco,$(ECO_RESULTS),arrowroot_sch_eco,$(ECO_LATER),1250,none)
+
+views-eco-850: eco
+	$(call view_set,$(VIEWS_DIR)_850/eco,$(ECO_RESULTS),arrowroot_sch_eco_850,$(ECO_LATER),1176,$(CONTROL_850_SDC))
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -123,10 +126,18 @@ signoff-eco-checks: eco
 	  CHECK_DATABASE=$(ECO_DATABASE) || echo check-floorplan >> $(CHECKS_DIR)/eco_status.txt
 	test ! -s $(CHECKS_DIR)/eco_status.txt
 
+# Both grades of the ECO database, side by side
 signoff-eco-run: eco
 	mkdir -p $(dir $(ECO_SIGNOFF_OUT))
+	status=0; \
 	signoff run signoff/arrowroot_sch_eco.toml -D results=$(ECO_RESULTS) -D base=$(FLOW_RESULTS) \
-	  --record -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_OUT)
+	  --record -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_OUT) > $(ECO_SIGNOFF_OUT).log 2>&1 & slow_grade=$$!; \
+	signoff run signoff/arrowroot_sch_eco_850.toml -D results=$(ECO_RESULTS) -D base=$(FLOW_RESULTS) \
+	  --record -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_OUT)_850 > $(ECO_SIGNOFF_OUT)_850.log 2>&1 & fast_grade=$$!; \
+	wait $$slow_grade || status=1; \
+	wait $$fast_grade || status=1; \
+	tail -n 2 $(ECO_SIGNOFF_OUT).log $(ECO_SIGNOFF_OUT)_850.log; \
+	exit $$status
 
 signoff-eco: eco
 	rm -f $(CHECKS_DIR)/eco_signoff_status.txt

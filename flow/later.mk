@@ -16,7 +16,7 @@ CTS_HOOKS := flow/cts_wire_rc.tcl flow/cts_prepare.tcl flow/cts_repair.tcl flow/
              flow/hold_relocate.tcl \
              flow/scan_restitch.tcl flow/spread_bus_holds.tcl flow/report_grades.tcl
 
-.PHONY: cts global-route route route-repair route-fix finish gds views
+.PHONY: cts global-route route route-repair route-fix finish gds views views-850 views-period-fails
 
 cts: place
 	$(STAGE) cts place $(FLOW_RESULTS)/4_cts.odb \
@@ -78,8 +78,11 @@ gds: finish
 # ----------------------------------------------------------------------------
 
 # ASAP7 ships one extraction rule set, so every corner takes the same SPEF.
-# Each timing model is written in a session with its corner alone.
-# view_set: folder, results, name, flow command
+# Each timing model is written in a session with its corner alone. Every
+# view set names its grade's core period, because the flow itself closes
+# at the 850 MHz period of flow/config.mk.
+# view_set: folder, results, name, flow command, core period in ps, SDC
+# read after the functional constraints (or none)
 define view_set
 	mkdir -p $(1)
 	cp $(2)/6_final.gds $(1)/$(3).gds
@@ -87,20 +90,35 @@ define view_set
 	for corner in slow typical fast; do \
 	  cp $(2)/6_final.spef $(1)/$(3)_$$corner.spef; \
 	  $(4) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    CORNERS=$$corner VIEWS_DIR=$(abspath $(1)) VIEWS_NAME=$(3); \
+	    CORNERS=$$corner VIEWS_DIR=$(abspath $(1)) VIEWS_NAME=$(3) \
+	    CORE_PERIOD_PS=$(5) VIEWS_CONTROL_SDC=$(6); \
 	done
 	for mode in func shift; do \
 	  $(4) run RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_$$mode \
-	    VIEWS_MODE=$$mode VIEWS_DIR=$(abspath $(1)) VIEWS_NAME=$(3); \
+	    VIEWS_MODE=$$mode VIEWS_DIR=$(abspath $(1)) VIEWS_NAME=$(3) \
+	    CORE_PERIOD_PS=$(5) VIEWS_CONTROL_SDC=$(6); \
 	done
 	for view in $(3).lef $(3)_slow.lib $(3)_typical.lib $(3)_fast.lib \
 	            $(3)_func.sdc $(3)_shift.sdc; do \
 	  test -s $(1)/$$view || { echo "views: $(1)/$$view was not written"; exit 1; }; \
 	done
+	$(or $(PYTHON_EXE),python3) scripts/views_period.py $(1)/$(3)_func.sdc $(1)/$(3)_shift.sdc $(5)
 endef
 
+# The period check on constraints written at the 850 MHz period for a view
+# set of the 800 MHz grade
+views-period-fails:
+	if $(or $(PYTHON_EXE),python3) scripts/views_period.py tests/cases/views_func_wrong_period.sdc 1250; then \
+	  echo "views-period-fails: the check passed a view at the wrong period"; exit 1; fi
+
+# The 850 MHz grade is signed off with clk_ctl at the testbench's period
+CONTROL_850_SDC := $(CURDIR)/constraints/control_850.sdc
+
 views: gds
-	$(call view_set,$(VIEWS_DIR),$(FLOW_RESULTS),arrowroot_sch,$(LATER))
+	$(call view_set,$(VIEWS_DIR),$(FLOW_RESULTS),arrowroot_sch,$(LATER),1250,none)
+
+views-850: gds
+	$(call view_set,$(VIEWS_DIR)_850,$(FLOW_RESULTS),arrowroot_sch_850,$(LATER),1176,$(CONTROL_850_SDC))
 
 # ----------------------------------------------------------------------------
 # Layout picture

@@ -26,6 +26,9 @@ close $target
 
 set ::clock_tree_built 1
 read_sdc $model_sdc
+if {$::env(VIEWS_CONTROL_SDC) ne "none"} {
+  read_sdc $::env(VIEWS_CONTROL_SDC)
+}
 set_propagated_clock [all_clocks]
 read_spef $spef
 

@@ -15,5 +15,8 @@ read_spef $spef
 set mode $::env(VIEWS_MODE)
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/$mode.sdc
+if {$mode eq "func" && $::env(VIEWS_CONTROL_SDC) ne "none"} {
+  read_sdc $::env(VIEWS_CONTROL_SDC)
+}
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $::env(VIEWS_DIR)/$::env(VIEWS_NAME)_$mode.sdc

@@ -61,6 +61,7 @@ step bus_stages_fails make bus-stages-fails CHECKS_DATABASE="$placed"
 step scan_shift make scan-shift PLACED_DATABASE="$placed"
 step spare_cells make spare-cells CHECKS_DATABASE="$placed"
 step spare_cells_fails make spare-cells-fails CHECKS_DATABASE="$placed"
+step views_period_fails make views-period-fails
 
 wait "$function_pid"
 report function $?
