@@ -91,7 +91,7 @@ Targeted cases reached                      Each run counts the cases it was wri
                                             the model, and fails if one was never reached
 ==========================================  ==================================================
 
-A watchdog ends any run after 60,000 core cycles with ``BENCH FAIL``.
+A watchdog ends any run after 400,000 core periods with ``BENCH FAIL``.
 
 4. Reference model
 ==================
@@ -150,8 +150,13 @@ core reset                             every register that 3.4 does not name. An
                                        core leaves reset. A waiting access is performed in the third
                                        cycle out of reset, after the synchronizer has refilled
 Control side in a control reset        The registered request, machine, crossing request,
-                                       ``ctl_ack`` and ``ctl_rdata`` are reset. The operands and the
-                                       acknowledge synchronizer are loaded on every edge
+                                       ``ctl_ack`` and ``ctl_rdata`` are reset, and the acknowledge
+                                       synchronizer is loaded on every edge. The operands are loaded
+                                       only out of reset, at an edge that samples ``ctl_req`` high
+                                       and leaves the machine in IDLE, and are held through BUSY,
+                                       DONE and a control reset. An access abandoned by a control
+                                       reset is therefore performed with its own operands or not at
+                                       all (3.2 and 10.1)
 Departure descriptor in a reset        ``dep_desc`` is not loaded in a core reset cycle, since a
 cycle                                  departure still in flight is lost (3.1)
 STATUS sweep bit                       Set in the 128 cycles that follow the core reset, and clear
@@ -179,9 +184,15 @@ latency      One cell at a time from each of the 32 inputs, then     At most 19 
              all inputs at once toward three permutations            the longest must be 18
 resets       Core and control resets alone in mid-traffic, a core    Each line card holds exactly 16 credits after
              reset while every line card holds unused credits, a     the reset and after traffic; no drop counted;
-             control reset in each control cycle of a write with an  acknowledges per request
-             access in the first three cycles after it, a core
-             reset in each of 60 core cycles of a write, both
+             control reset in each control cycle of a write with an  acknowledges per request; both enables read
+             access in the first three cycles after it, a read of    0xFFFFFFFF after every abandoned request
+             ARRIVAL_COUNT and a write of DROP_ROW abandoned by a
+             control reset that falls 1 to 24 core periods after
+             the request rises (three points in its own control
+             cycle, nine in the next and one in each of the two
+             after it), while the requester in reset drops the
+             request and drives a write of 0 to either enable, a
+             core reset in each of 60 core cycles of a write, both
              resets together in six orders, all at minimum length
 control      Every address written and read back, each RW register   ID and STATUS values, RW registers read back,
              also with the complement of its value, counters         ERROR_STATUS after each clear, INPUT_ENABLE
@@ -272,9 +283,9 @@ models       F1 with input 0 keeping VOQ(0,0) filled, so that the    VOQ(0,0) de
 ---------------------
 
 The figures below are from
-``signoff run signoff/arrowroot_sch.toml --only lock,design,bench`` and
-``--only coverage`` on the RTL last changed in commit eff388a. All twelve
-runs passed with no mismatch. The figures of each run are given in the table.
+``signoff run signoff/arrowroot_sch.toml --only lock,design,bench,coverage,mutants``
+on the RTL last changed in commit 62d20c3. All twelve runs passed with no
+mismatch. The figures of each run are given in the table.
 
 ===========  ===========  ==========  =================================
 Run          Core cycles  Departures  Figures
@@ -284,7 +295,7 @@ workload     2,853        7,044       throughput_gbps 3276.8,
 sweep        7,117        12,072
 uniform      4,333        9,607       uniform_throughput_gbps 2508.8
 latency      2,392        160         latency_max_cycles 18
-resets       15,693       7,345
+resets       27,789       31,438
 control      16,469       8,866
 drops        4,381        1,328
 skip         8,237        2,992
@@ -294,22 +305,20 @@ bus          869          213
 models       269,597      1,049,978
 ===========  ===========  ==========  =================================
 
-The twelve runs took 12.9 s of processor time together, 10.4 s of it in the
+The twelve runs took 13.2 s of processor time together, 10.5 s of it in the
 models run, whose case Q7 needs 2^15 + 32 cells through one VOQ. Coverage is
-given in the next table. It was repeated with
-``--only lock,design,bench,coverage,mutants`` after the RTL assertions were
-held off until the first reset cycle, whose flags added lines and branches
-that are all reached. The runs gave the same figures as before.
+given in the next table.
 
 ==========  ============================
 Check       Result
 ==========  ============================
-Lines       99.5% (408 of 410 reached)
-Branches    98.7% (155 of 157 reached)
+Lines       99.5% (409 of 411 reached)
+Branches    98.7% (157 of 159 reached)
 ==========  ============================
 
-The line and branch not reached are a default item of the control-port state
-case and one else branch of the slot controller.
+The two lines not reached form the default item of the control-port state
+case. The two branches not reached are that item and one else branch of the
+slot controller.
 
 The twelve runs were also repeated outside sign-off on the RTL from three
 random register starts and from all ones, with the RTL's own assertions on.
@@ -329,21 +338,20 @@ seed. The bars are 26 of 30 for all modules and 14 of 20 for control logic.
 
 ::
 
-   signoff run signoff/arrowroot_sch.toml --only mutants -j 3
-   signoff run signoff/arrowroot_sch.toml --only mutants -j 3 --seed 2
-   signoff run signoff/arrowroot_sch.toml --only mutants -j 3 --seed 3
+   signoff run signoff/arrowroot_sch.toml --only mutants -j 6
+   signoff run signoff/arrowroot_sch.toml --only mutants -j 6 --seed 2
+   signoff run signoff/arrowroot_sch.toml --only mutants -j 6 --seed 3
 
-The table gives the figures on the current sources. The assertion flags of
-the RTL are removed before the draw, so the draws are the same as on the
-sources before them, and so are the verdicts.
+The table gives the figures on the RTL of commit 62d20c3.
 
 =========  ===========================  ==========  ==================
 Draw       All modules                  Control     Survivors
 =========  ===========================  ==========  ==================
-default    30 of 30 (1 proved           20 of 20    none
+default    30 of 30 (1 proved           19 of 20    109
            equivalent)
-seed 2     29 of 30 (2 set aside)       19 of 20    0, 101
-seed 3     27 of 30                     19 of 20    3, 7, 9, 109
+seed 2     29 of 30 (2 set aside)       19 of 20    0, 102
+seed 3     28 of 30 (1 proved           19 of 20    7, 9, 109
+           equivalent)
 =========  ===========================  ==========  ==================
 
 Before the per-VOQ case of the skip run was added, draw 3 caught 26 of 30
@@ -372,30 +380,38 @@ given in the table, so no port can differ under the specification and no
 test of it can catch them. The reasoning for each follows the table.
 Sections named there are those of the Arrowroot-SCH Interface Specification.
 
-======  ======  ===========================================  =============================
-Draw    Number  Mutant                                       Equivalent
-======  ======  ===========================================  =============================
-seed 3  3       ``sch_match.sv`` line 33: bit 1 of GP(2)     For any inputs
-                held at 1 in the mask compare of position
-                11
-seed 3  7       ``sch_ctl_port.sv`` line 108: ``state[0]``   With the handshake of 10.1
-                held at 1 in ``state == BUSY`` of the        and the stated clocks
-                read-data load
-seed 3  9       ``sch_arrival.sv`` line 116: reset of lane   With core resets of two
-                0 ``decided_valid`` lost                     cycles or more (3.3)
-seed 3  109     ``sch_qtable.sv`` line 85: read enable of    For any inputs
-                table bank 4 held at 1
-seed 2  0       ``sch_qtable.sv`` line 85: read enable of    For any inputs
-                table bank 1 held at 1
-seed 2  101     ``sch_match.sv`` line 130: grant-register    For any inputs
-                clock gate of output 18 held open
-======  ======  ===========================================  =============================
+=======  ======  ===========================================  =============================
+Draw     Number  Mutant                                       Equivalent
+=======  ======  ===========================================  =============================
+default  109     ``sch_ctl_port.sv`` line 58: the term        With the stated clocks
+                 ``!reset && ctl_req`` of the operand load
+                 held at 1
+seed 3   7       ``sch_ctl_port.sv`` line 120: ``state[0]``   With the handshake of 10.1
+                 held at 1 in ``state == BUSY`` of the        and the stated clocks
+                 read-data load
+seed 3   9       ``sch_arrival.sv`` line 116: reset of lane   With core resets of two
+                 0 ``decided_valid`` lost                     cycles or more (3.3)
+seed 3   109     ``sch_qtable.sv`` line 85: read enable of    For any inputs
+                 table bank 4 held at 1
+seed 2   0       ``sch_qtable.sv`` line 85: read enable of    For any inputs
+                 table bank 1 held at 1
+seed 2   102     ``sch_match.sv`` line 130: grant-register    For any inputs
+                 clock gate of output 18 held open
+=======  ======  ===========================================  =============================
 
-**Mask compare (seed 3, number 3).** The grant mask bit of output 2 at
-position 11 is 11 >= GP(2) in the design and 11 >= (GP(2) OR 2) in the
-mutant. The two differ only where bit 1 of GP(2) is 0 and GP(2) <= 11 <
-GP(2) + 2, which needs GP(2) to be 10 or 11. Both of these have bit 1 set, so
-the mask bit is the same for all 32 pointer values in every cycle.
+**Operand load (default, number 109).** The mutant loads the operands at
+every edge after which the machine is in IDLE, also in reset and with
+``ctl_req`` low. The core takes the operands only in an access, which needs
+its synchronized request high. That request is the crossing request
+(``state[0]``, high only in BUSY) delayed by two to three core cycles. The
+machine enters BUSY at edge E(k+1) only if the registered request is high,
+so the edge E(k) before it was out of reset, sampled ``ctl_req`` high and
+left the machine in IDLE, and the design loads there as well. At every edge
+in BUSY, including the one that ends it, the next state of the machine is
+BUSY or DONE, so neither loads. The synchronized request falls within three
+core cycles (3.75 ns) of that last edge, before the next ``clk_ctl`` edge
+10 ns later. In every cycle in which the core can perform an access the
+two therefore hold the same operands.
 
 **Read-data load (seed 3, number 7).** The mutant loads ``ctl_rdata`` when
 ``state[1]`` is 0 and the synchronized acknowledge is high, which adds IDLE
@@ -440,7 +456,7 @@ bank reads and writes only on an enable, however, and the class registers,
 ``dep_desc``, the credits and the table write port each take data only with
 their valid. No other register differs, and no port does.
 
-**Grant-register gate (seed 2, number 101).** The grant register of output
+**Grant-register gate (seed 2, number 102).** The grant register of output
 18 then also loads at the end of the accept cycles (slot cycles 1, 3, 5 and
 7). A column's grant depends on the snapshot and the grant pointer, which
 change only at the end of slot cycle 7, and on the free flags, which change
@@ -451,41 +467,46 @@ register already holds. In a reset cycle both load 0. In the first cycle out
 of reset (slot cycle 7) the free flags are still 0, so the extra load writes
 0 again. The register holds the same value as in the design in every cycle.
 
-7.3 ECO revision
+7.4 ECO revision
 ----------------
 
 The figures below are from ``make eco-rtl`` and then
 ``signoff run signoff/arrowroot_sch_eco.toml --only lock,design,bench,coverage,mutants``.
-All twelve runs passed on the patched sources with no mismatch, in 19.8 s
-together. The runs without ECO cases gave the figures of the base revision
-(7.1). The two runs with ECO cases are given in the table.
+All twelve runs passed on the patched sources with no mismatch, in 15.1 s
+together. The other runs without ECO cases gave the figures of the base
+revision (7.1). The table gives the two runs with ECO cases and the uniform
+run, whose random skips now hold the configuration.
 
 ===========  ===========  ==========  ==================================================
 Run          Core cycles  Departures  Figures
 ===========  ===========  ==========  ==================================================
+uniform      4,405        9,614       uniform_throughput_gbps 2508.8
 skip         15,150       7,801       36 held configurations with a connection reissued
 models       269,749      1,049,998   Longest wait of a VOQ in F1 one slot
 ===========  ===========  ==========  ==================================================
 
-Lines reached 99.5% (408 of 410) and branches 98.7% (155 of 157). The line
-and branch not reached are those of the base revision. The mutant draws are
-given in the next table. The default draw is from the final sources. Seeds
-3 and 2 were drawn with the same patch over an earlier state of the base
-RTL and were not repeated.
+Lines reached 99.5% (409 of 411) and branches 98.7% (157 of 159). The lines
+and branches not reached are those of the base revision. The mutant draws are
+given in the next table. The default draw is from the RTL of commit 62d20c3
+with the patch. Seeds 3 and 2 were drawn with the same patch over an earlier
+state of the base RTL and were not repeated.
 
 =========  ==========================  =============
 Draw       All                         Control
 =========  ==========================  =============
-default    30 of 30 (1 proved          20 of 20
+default    30 of 30 (1 proved          19 of 20
            equivalent)
 seed 3     27 of 30                    19 of 20
 seed 2     29 of 30 (2 set aside)      19 of 20
 =========  ==========================  =============
 
-The survivors are of the kinds listed in 7.2: the grant-pointer compare at
+The survivor of the default draw is the operand load of the control port
+(number 109). Those of seeds 3 and 2 are the grant-pointer compare at
 position 11, the read-data load of the control port, the reset of lane 0
 ``decided_valid``, extra queue-table reads (banks 1 and 4), and the grant
-register gate of output 18 held open. Mutants of the new enable term
+register gate of output 18 held open. All are of the kinds in 7.2 and 7.3,
+where seed 3 of the base revision proves the compare at position 11
+equivalent. Mutants of the new enable term
 (``skip`` inverted in the pointer load, ``skip`` stuck at 0) were drawn and
 caught.
 
