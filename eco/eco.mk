@@ -35,7 +35,8 @@ eco-bench: eco-rtl
 
 # The patched sources are mapped with the base revision's synthesis settings
 # as the flow variant eco. The netlist is the sign-off reference of the ECO
-# and the source of the cones that the physical ECO copies.
+# and the source of the cones that the physical ECO copies. Its constraints
+# take the grade from grade.tcl beside them, as the base's do.
 ECO_ORFS  = $(ORFS) FLOW_VARIANT=eco
 ECO_LATER = $(LATER) FLOW_VARIANT=eco
 
@@ -44,6 +45,7 @@ eco-synth: eco-rtl
 	  $(ECO_SOURCES)/rtl/*.sv flow/config.mk@Design flow/config.mk@Synthesis \
 	  -- $(ECO_ORFS) RTL_FILES="$$(echo $(CURDIR)/$(ECO_SOURCES)/rtl/*.sv)" \
 	     do-yosys-canonicalize do-yosys
+	cp constraints/grade.tcl $(ECO_RESULTS)/grade.tcl
 
 # ----------------------------------------------------------------------------
 # Physical ECO
