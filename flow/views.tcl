@@ -24,6 +24,9 @@ set target [open $model_sdc w]
 puts $target $text
 close $target
 
+# The constraints take the grade from grade.tcl beside them
+file copy -force $::env(PROJECT_ROOT)/constraints/grade.tcl $::env(OBJECTS_DIR)/grade.tcl
+
 set ::clock_tree_built 1
 read_sdc $model_sdc
 if {$::env(VIEWS_CONTROL_SDC) ne "none"} {
