@@ -355,10 +355,11 @@ the globally placed database.
 
 Each view target (``make views``, ``views-850``, ``views-eco`` and
 ``views-eco-850``) ends with ``scripts/views_period.py``, which reads the
-``clk_core`` definition of the written functional and shift constraints and
-fails unless its period is that of the view set's grade: 1250 ps for
+``clk_core`` definition of the written functional constraints and fails
+unless its period is that of the view set's grade: 1250 ps for
 ``arrowroot_sch`` and ``arrowroot_sch_eco``, 1176 ps for the two ``_850``
-sets. A file with no definition, or more than one, fails. The bad input
+sets. Shift mode runs both clocks at 10 ns at either grade. A file with no
+definition, or more than one, fails. The bad input
 ``tests/cases/views_func_wrong_period.sdc`` defines ``clk_core`` at 1176 ps,
 and ``make views-period-fails`` expects the check to reject it for an
 800 MHz set. CI runs the companion.

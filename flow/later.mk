@@ -82,7 +82,9 @@ gds: finish
 # view set names its grade's core period, because the flow itself closes
 # at the 850 MHz period of flow/config.mk.
 # view_set: folder, results, name, flow command, core period in ps, SDC
-# read after the functional constraints (or none)
+# read after the functional constraints (or none). Shift mode clocks both
+# clocks at 10 ns at either grade, so only the functional constraints'
+# period is checked.
 define view_set
 	mkdir -p $(1)
 	cp $(2)/6_final.gds $(1)/$(3).gds
@@ -102,7 +104,7 @@ define view_set
 	            $(3)_func.sdc $(3)_shift.sdc; do \
 	  test -s $(1)/$$view || { echo "views: $(1)/$$view was not written"; exit 1; }; \
 	done
-	$(or $(PYTHON_EXE),python3) scripts/views_period.py $(1)/$(3)_func.sdc $(1)/$(3)_shift.sdc $(5)
+	$(or $(PYTHON_EXE),python3) scripts/views_period.py $(1)/$(3)_func.sdc $(5)
 endef
 
 # The period check on constraints written at the 850 MHz period for a view
