@@ -286,8 +286,7 @@ Clock         Figure                  Corner  Limit
 ``clk_core``  skew                    FF      60 ps
 ``clk_ctl``   mean insertion delay    SS      450 ps
 ``clk_ctl``   skew                    SS      60 ps
-both          slew at every tree pin  SS, TT, 120 ps
-                                      FF
+both          slew at every tree pin  all     120 ps
 ============  ======================  ======  ========
 
 The slew limit is the Design Plan's tree transition limit (section 12.4).
