@@ -29,19 +29,14 @@ masks change (section 8.1). Sections 2 to 7 therefore hold for both
 revisions. At the ports the revisions differ only in what a slot skip does
 (section 8).
 
-Both revisions are signed off in release 1.2: the base revision on run F13
-and the ECO revision on run E5 (record Eighth pass), each with SIGNOFF
-PASS from one ``make signoff`` at commit ``396d733``, recorded by commit
-``76ac42e``. Figures marked F13 or E5 come from those runs' final
-databases. Release 1.1 (runs F11 and E2) signed off the same RTL and ECO
-patch on a base without spare cells, with the ECO as two placed cells that
-change the base layers; releases 1.0 and 1.1 are described in the run
-records.
-
-Run G1 (record Ninth pass) is a base revision closed at 850 MHz and signed
-off at both grades (``arrowroot_sch`` and ``arrowroot_sch_850``). It has
-no ECO revision yet and is not a release, so the hand-off figures below
-stay those of release 1.2 unless a row names G1.
+Both revisions are signed off in release 1.3 at both grades: the base
+revision on run H1 as ``arrowroot_sch`` (800 MHz) and ``arrowroot_sch_850``
+(850 MHz), and the ECO revision on run E6 as ``arrowroot_sch_eco`` and
+``arrowroot_sch_eco_850`` (record Tenth pass). Each of the four gave
+SIGNOFF PASS, and their figures are recorded in ``runs/signoff.csv``.
+Figures marked H1 or E6 come from those runs' final databases. Earlier releases (1.0 to 1.2) had the
+control port that loaded its operands at every ``clk_ctl`` edge and are
+described in the run records.
 
 2. Pins and edges
 =================
@@ -49,7 +44,7 @@ stay those of release 1.2 unless a row names G1.
 Every signal pin lies on the die edge, on a track of its layer, and is
 0.192 um long. The next table gives the pins by edge. Positions are counted
 from the die's south-west corner and were read from run F9's final database.
-Runs F10, F11 and F13 keep F9's floorplan and pins.
+Runs F10 to F13, G1 and H1 keep F9's floorplan and pins.
 
 ======  =======  ===================================================  =====  ================
 Edge    Layer    Ports                                                Pins   Span (um)
@@ -130,7 +125,7 @@ of the supply per rail, and it is the block's share of the chip's drop. The
 chip's own drop to the M9 pins adds to it. The drop analysed at placement
 took every M9 pin as a source (record Placement at full size, section 6),
 so the chip should feed every stripe of both nets. The power and drop
-figures of run F13 are given in section 9.
+figures of runs H1 and E6 are given in section 9.
 
 5. Clocks, resets and scan
 ==========================
@@ -165,10 +160,9 @@ block's registers, so the chip must account for the block's insertion delay.
 The project's clock-tree check holds ``clk_core`` to a mean insertion delay
 of 450 ps and a skew of 100 ps at SS, and to 60 ps of skew at FF. The flow
 balances the gated subtrees after the tree is built (design plan, section
-3.1.1). On run F13's signed-off final database the check measured a mean
-of 377.0 ps and a skew of 62.1 ps at SS, and a mean of 226.3 ps and a skew
-of 40.4 ps at FF (run F11: 379.2 and 80.1 ps at SS, 233.7 and 50.1 ps at
-FF).
+3.1.1). On run H1's signed-off final database the check measured a mean
+of 382.9 ps and a skew of 71.4 ps at SS, and a mean of 233.4 ps and a skew
+of 44.4 ps at FF. E6 keeps H1's tree.
 
 In shift mode both clocks run at 10 ns with ``scan_en`` high. The nine chains
 run from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 7 shift on
@@ -224,11 +218,11 @@ Every input goes to a register and every output but ``xb_cfg_valid`` is
 driven directly by one. ``xb_cfg_valid`` is the AND of two ``clk_core``
 registers and is timed against the configuration's 680 ps (interface
 specification, section 7.4). Sign-off holds every port register within
-62.5 ps of the mean register arrival at every corner. In run F13 every
-port register lies within 27.4 ps of the mean at SS (F11: 50.4 ps), and the
-port paths meet their budgets at every corner in both modes: the worst
-output is ``xb_cfg_valid`` with 253.5 ps of setup slack at SS (F11: 202.0
-ps).
+62.5 ps of the mean register arrival at every corner (58.8 ps at
+850 MHz). In run H1 every port register lies within 20.0 ps of the mean,
+and the port paths meet their budgets at every corner in both modes at
+both grades: the output ``xb_cfg_valid`` has 206.8 ps of setup slack at SS
+at 800 MHz.
 
 7. Neighbours
 =============
@@ -287,37 +281,35 @@ configuration loads become ``slot_end & ~skip``, and the dequeue list still
 loads at every ``slot_end``.
 
 The ECO revision passes the testbench, coverage and mutants on its patched
-sources. On the routed database of run F13 its physical ECO (run E5)
+sources. On the routed database of run H1 its physical ECO (run E6)
 builds the patched netlist's ``AO21x1`` from the spare ``AOI21x1``,
-``INVx1`` and ``BUFx2`` of cluster ``spare_c3_r1`` and its ``INVx1`` from
+``INVx1`` and ``BUFx2`` of cluster ``spare_c3_r4`` and its ``INVx1`` from
 the cluster's second ``INVx1``, and drives both clock-gate enables from the
 ``BUFx2``. It adds, removes, resizes and moves no cell, so the clock tree,
-the scan chains and the fill are those of the base. The pointer enable's
-setup slack at SS went from 120.3 to 414.5 ps and the configuration
-enable's from 300.8 to 462.7 ps; their slew at SS is 183.5 and 187.4 ps
-(limit 320 ps). The block's worst setup slack is +3.8 ps and its worst hold
-slack +9.7 ps, as in the base. Release 1.1's ECO (run E2 on F11) added an
-``AO21x1`` and an inverter instead, with 94.1 and 142.9 ps on the two
-enables.
+the scan chains and the fill are those of the base. At the 850 MHz period
+the pointer enable's setup slack at SS went from 186.7 to 280.2 ps and the
+configuration enable's from 282.4 to 345.7 ps. The enables' slew at SS is
+89.7 and 90.0 ps, and the worst pin of the changed nets 183.5 ps (limit
+320 ps). The block's worst setup and hold slacks are given in section 9.
 
 8.1 Layers and masks of the metal-only revision
 -----------------------------------------------
 
 The ECO revision's GDS differs from the base's only in via instances and
-top-level wires (``make eco-layers``, run E5 against F13). Every cell
+top-level wires (``make eco-layers``, run E6 against H1). Every cell
 definition and every cell placement is the same. After the drawings of
 each layer are flattened and merged, the masks that differ are:
 
 ========  ===============================================================
-Masks     Change in run E5
+Masks     Change in run E6
 ========  ===============================================================
-M1        218 small polygons (0.043 um2 in all): the M1 pads of new V1
+M1        263 small polygons (0.050 um2 in all): the M1 pads of new V1
           vias where they reach beyond a cell's pin
-V1        382 vias
+V1        515 vias
 M2 to M7  wires and via pads of the 6 changed nets and of the nets that
-          the router moved around them (625, 631, 299, 120, 50 and 12
+          the router moved around them (1,111, 1,183, 449, 152, 50 and 7
           polygons in the XOR)
-V2 to V6  876, 440, 173, 81 and 24 vias
+V2 to V6  1,759, 729, 226, 89 and 14 vias
 ========  ===============================================================
 
 Every front-end mask, V0, the cells' own M1 shapes, M8, M9 and V7 to V9
@@ -327,7 +319,7 @@ pads; a revision that must keep M1 too would need vias that land inside
 the pins, which this flow does not ensure. The sign-off ``frozen`` check
 judges ``base_layers`` (the same cells in the same places, fill included)
 and not the masks above V0, because the router also moves neighbouring
-nets' wires (160 nets rerouted in E5).
+nets' wires (286 nets with changed wires in E6).
 
 9. Estimates
 ============
@@ -337,17 +329,20 @@ their cells take a 10% derate in place of the 5% of the others. Every figure
 that rests on them is an estimate. The figures of this document that do so
 are listed in the next table.
 
-===============================  ==========================================  =====================
-Figure                           Value                                       Source
-===============================  ==========================================  =====================
-Power per register file          4.3 mW from its Liberty and 2.0 mW          Design plan, section 7
-                                 specified, about 6.4 mW
-Power of the west half           77 mW                                       Design plan, section 7
-Power of the block               96.3 mW                                     Sign-off, run F13
-Static IR drop                   0.97% (``VDD``), 0.88% (``VSS``)            Sign-off, run F13
-Setup at SS, hold at FF          +3.8 ps, +9.7 ps                            Sign-off, run F13
-Setup at SS, hold at FF (ECO)    +3.8 ps, +9.7 ps                            Sign-off, run E5
-===============================  ==========================================  =====================
+=============================  =============================================  ======================
+Figure                         Value                                          Source
+=============================  =============================================  ======================
+Power per register file        4.3 mW from its Liberty and 2.0 mW specified,  Design plan, section 7
+                               about 6.4 mW
+Power of the west half         77 mW                                          Design plan, section 7
+Power of the block             96.4 mW at 800 MHz, 100.8 mW at 850 MHz        Sign-off, runs H1, E6
+Static IR drop at 800 MHz      0.82% (``VDD``), 0.71% (``VSS``)               Sign-off, runs H1, E6
+Static IR drop at 850 MHz      0.87% (``VDD``), 0.75% (``VSS``)               Sign-off, runs H1, E6
+Setup at SS, hold at FF        +82.1 ps (800 MHz), +8.1 ps (850 MHz),         Sign-off, run H1
+                               +7.4 ps
+Setup at SS, hold at FF (ECO)  +81.3 ps (800 MHz), +7.3 ps (850 MHz),         Sign-off, run E6
+                               +6.3 ps
+=============================  =============================================  ======================
 
 The planned Liberty models of section 10 will be estimates in the same way.
 Their port arcs begin or end at flip-flops, not at a register file, but they
@@ -357,17 +352,31 @@ register files, is closed.
 10. Hand-off views
 ==================
 
-``make views`` wrote the base revision's views to ``build/views`` from run
-F13's signed-off final database, and ``make views-eco`` wrote the ECO
-revision's views, named ``arrowroot_sch_eco``, to ``build/views/eco`` from
-run E5's final database, both in the work area after ``make signoff`` at
-commit ``396d733`` (release 1.2). The ECO's views were made with the target
-``eco`` held (``make -o eco views-eco``), because the ECO's release run
-was reading its patched sources at the time and ``eco`` would have written
-them again. Each Liberty model was
-written in an OpenROAD session of its own with one corner loaded, from the
-functional constraints without their driving cells. The next table lists
-the base revision's files, and the ECO revision's carry its name in the
+Four view sets are delivered, one for each configuration. Each carries the
+clock, port budgets and crossing bounds of the grade whose name it bears,
+so a chip at 800 MHz integrates ``arrowroot_sch`` or ``arrowroot_sch_eco``
+and a chip at 850 MHz ``arrowroot_sch_850`` or ``arrowroot_sch_eco_850``.
+The two sets of one revision come from the same database. The next table
+lists the sets of release 1.3.
+
+=========================  =============================  ========  ============  =======================
+View set                   Command                        Database  ``clk_core``  Folder
+=========================  =============================  ========  ============  =======================
+``arrowroot_sch``          ``make views``                 H1        1.25 ns       ``build/views``
+``arrowroot_sch_850``      ``make views-850``             H1        1.176 ns      ``build/views_850``
+``arrowroot_sch_eco``      ``make -o eco views-eco``      E6        1.25 ns       ``build/views/eco``
+``arrowroot_sch_eco_850``  ``make -o eco views-eco-850``  E6        1.176 ns      ``build/views_850/eco``
+=========================  =============================  ========  ============  =======================
+
+The 800 MHz sets take the budgets of section 6 at 1.25 ns. The 850 MHz
+sets take the scaled budgets and, as the 850 MHz sign-off does, a
+``clk_ctl`` of 9.408 ns in the functional mode. Each view target checks
+the ``clk_core`` period of the constraints that it wrote. Each Liberty
+model was written in an OpenROAD session of its own with one corner
+loaded, from the functional constraints of its grade without their
+driving cells. The ECO's sets were made with the target ``eco`` held, so
+that the patched sources were not written again. The next table lists the
+files of ``arrowroot_sch``, and the other sets carry their own name in the
 same places.
 
 ===============  ============================================  ==============================================
@@ -388,8 +397,6 @@ SDC              ``arrowroot_sch_func.sdc``,                   One per mode, wri
 
 The Liberty models carry the clock insertion delay of the built tree. As a
 check of the one-corner sessions, the clock-to-output arc of
-``xb_cfg_valid`` starts at 611 ps in the slow model, 448 ps in the typical
-one and 353 ps in the fast one (first entry of each rising table) in the
-base revision's views; in the ECO
-revision's views it starts at 611, 447 and 353 ps. Release 1.1's views (F11 and E2) read 656,
-481 and 379 ps.
+``xb_cfg_valid`` starts at 651 ps in the slow model, 478 ps in the typical
+one and 376 ps in the fast one (first entry of each rising table) in both
+of H1's sets, and at 650, 477 and 376 ps in both of E6's.

@@ -439,19 +439,19 @@ The control port is a four-phase request and acknowledge on ``clk_ctl``. The
 requester raises ``ctl_req`` with ``ctl_we``, ``ctl_addr`` and ``ctl_wdata``
 and holds all four until ``ctl_ack`` rises. It then lowers ``ctl_req``, and
 the block lowers ``ctl_ack`` at the second ``clk_ctl`` edge after ``ctl_req``
-falls. Each request gets exactly one
-acknowledge. ``ctl_rdata`` holds the read data from the rising edge of
-``ctl_ack`` until the next acknowledge, and is 0 after a write. ``clk_ctl``
-may stop while ``ctl_req`` and ``ctl_ack`` are low and ``rst_ctl_n`` is high.
+falls. Each request gets exactly one acknowledge. ``ctl_rdata`` holds the read
+data from the rising edge of ``ctl_ack`` until the next acknowledge, and is 0
+after a write. ``clk_ctl`` may stop while ``ctl_req`` and ``ctl_ack`` are low
+and ``rst_ctl_n`` is high.
 
 The control side registers ``ctl_req`` on every ``clk_ctl`` edge and runs the
 machine of the table. It takes ``ctl_we``, ``ctl_addr`` and ``ctl_wdata`` only
 at an edge out of reset at which ``ctl_req`` is high and after which the
 machine is in IDLE, and holds them through BUSY, DONE and a control reset. The
-operands of an access are therefore loaded at least a cycle before the crossing request
-rises and stay unchanged until the machine is idle again. The crossing request
-and acknowledge are levels, each through a two-stage synchronizer of the
-receiving clock.
+operands of an access are therefore loaded at least a cycle before the
+crossing request rises and stay unchanged until the machine is idle again. The
+crossing request and acknowledge are levels, each through a two-stage
+synchronizer of the receiving clock.
 
 =======  ====================================  ============================================
 State    Leaves when                           Action

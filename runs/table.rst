@@ -72,6 +72,16 @@ is counted only once a run is routed.
    G1   800 MHz      +82.4     0         +9.0      0         0         0       23,617    9,573
    G2   tree stage   +37.1     0         +9.8      0         --        --      23,617    --
    G2   global rte   +31.2     0         +10.0     0         0         --      23,617    --
+   H1   tree stage   +29.2     0         +9.4      0         --        --      23,617    --
+   H1   global rte   +33.8     0         +10.0     0         0         --      23,617    --
+   H1   detail rte   -28.7     --        +3.0      --        0         0       23,617    --
+   H1   repair       +1.4      0         +7.4      0         0         0       23,617    --
+   H1   route-fix    +8.1      0         +7.4      0         0         0       23,617    --
+   H1   release 1.3  +8.1      0         +7.4      0         0         0       23,617    9,591
+   H1   800 MHz      +82.1     0         +7.4      0         0         0       23,617    9,591
+   E6   ECO route    +7.3      0         +6.3      0         0         0       23,617    --
+   E6   release 1.3  +7.3      0         +6.3      0         0         0       23,617    9,591
+   E6   800 MHz      +81.3     0         +6.3      0         0         0       23,617    9,591
    ===  ===========  ========  ========  ========  ========  ========  ======  ========  =========
 
 P2 and P3 were rebuilt on RTL edits of ``sch_request`` and
@@ -209,3 +219,15 @@ configuration ``arrowroot_sch`` at 1250 ps; hold does not depend on the
 period. G1's global-route figure is the stock estimate; with the fitted
 layer capacitance it reads -13.9 ps. G2's global route takes the fitted
 estimate. G1's sign-off row at 1176 ps is ``arrowroot_sch_850``'s.
+
+H1 and E6 are release 1.3 (record Tenth pass), on the control port that
+takes its operands with the request. Their setup figures are at 1176 ps,
+except the rows "800 MHz", which are the configurations ``arrowroot_sch``
+and ``arrowroot_sch_eco`` at 1250 ps. H1 was built by ``make gds`` from an
+empty work area at commit ``8ce318d``. Its rows up to route-fix are the
+flow's own readings; its row "detail rte" is the repair stage's reading of
+the routed, extracted database before its repair. E6 is the metal-only ECO
+stage on H1's final database (four spare cells rewired, no cell added,
+removed, resized or moved); its ECO-route row is the stage's own reading.
+The release rows are ``signoff run`` with ``--record`` on that work area's
+results: SIGNOFF PASS for all four configurations.

@@ -9,143 +9,135 @@ it as the crossbar configuration, sends four departure descriptors per cycle
 and returns per-input credits. A 513-bit cell-buffer bus crosses the block in
 two pipeline stages.
 
-![Final layout of run G1](runs/arrowroot_sch_layout.png)
+![Final layout of run H1](runs/arrowroot_sch_layout.png)
 
-Run G1, final database of the base revision closed at 850 MHz: the twelve
-register files (dark outlines) in three columns in the west, queue-table
-and link registers (blue), the request array (green), the matcher's
-registers (red) in the east, departure registers (purple), credit registers
-(brown), the two bus stages (orange) in their regions in the south band,
-and the 48 spare-cell clusters (cyan) on their 6 x 8 grid. Other cells are
-grey and the routing M3 to M7 is drawn faint.
+Run H1, final database of the base revision of release 1.3, closed at
+850 MHz: the twelve register files (dark outlines) in three columns in the
+west, queue-table and link registers (blue), the request array (green), the
+matcher's registers (red) in the east, departure registers (purple), credit
+registers (brown), the two bus stages (orange) in their regions in the
+south band, and the 48 spare-cell clusters (cyan) on their 6 x 8 grid.
+Other cells are grey and the routing M3 to M7 is drawn faint.
 
 ## Status
 
-**Base revision, run G1: SIGNOFF PASS at 800 MHz (`arrowroot_sch`, 28
-checks) with +82.4 ps of setup at SS, and 850 MHz (`arrowroot_sch_850`)
-SIGNOFF PASS (28 checks) with +8.4 ps.** G1 was built from an empty work area by the flow of the
-committed files, stage by stage in one work area (record Ninth pass).
-Every stage's inputs are those of commit `15382c1` and of the commits
-after it, by content stamp. It was signed off at 800 MHz at `15382c1`
-(`runs/signoff_g1.txt`), and at 850 MHz again at `f40689e`, after the
-850 MHz functional mode took `clk_ctl` at the testbench's period
-(`runs/signoff_g1_850.txt`). Both runs recorded their figures in
-`runs/signoff.csv` (`--record`). This is not a release: the ECO revision has not been redone
-on this base, and release 1.3 (one `make signoff` from an empty work area
-building the base and the ECO and signing off all four configurations) is
-the next step.
+**Release 1.3 (runs H1 and E6): both revisions SIGNOFF PASS at 800 MHz
+(`arrowroot_sch`, `arrowroot_sch_eco`) and at 850 MHz (`arrowroot_sch_850`,
+`arrowroot_sch_eco_850`), and every own check passes on both final
+databases (record Tenth pass).** The control port now takes its operands
+with the request, so a control reset can no longer make the core perform
+an access that no request carried (Interface Specification, sections 3.2
+and 10.1). The base revision was laid out again from an empty work area
+for this RTL change, and the metal-only skip ECO was redone on it.
 
-**Release 1.2 (commit `76ac42e`, runs F13 and E5) stays the last release**:
-both revisions SIGNOFF PASS at 800 MHz from one `make signoff` on a clean
-checkout, the base with +3.8 ps of setup (record Eighth pass). It builds
-from its commit.
+How the figures were made. H1 was built by `make gds` from an empty work
+area at commit `8ce318d`, and every stage's inputs are those of commit
+`a61ecf8` (the last commit before the records that changes a script) as
+well, by content stamp. In the same work area, `make signoff-checks`,
+`make eco` (E6) and `make signoff-eco-checks` ran at later commits with
+the same stage inputs. `signoff run` with `--record` then signed off the
+four configurations on that work area's results (`-D results=...`), each
+with its own `--out`, from the project's checkout at `86c3fb8` (ECO) and
+`a61ecf8` (base), whose sign-off inputs are those of `f0444dc`. The
+commands and outputs are in `runs/signoff_h1*.txt` and
+`runs/signoff_e6*.txt`. These are the steps of `make signoff`, run one by
+one so that the ECO's route could run beside the base's sign-off; `make
+signoff` itself was not run end to end for this release.
 
 | Configuration | Database | Limits | `clk_core` | Verdict |
 |---|---|---|---|---|
-| `arrowroot_sch` | base G1 | the requirements | 1.25 ns | SIGNOFF PASS, 28 checks, setup +82.4 ps, hold +9.0 ps |
-| `arrowroot_sch_850` | base G1 | 850 MHz grade | 1.176 ns | SIGNOFF PASS, 28 checks, setup +8.4 ps, hold +9.0 ps |
-| `arrowroot_sch_eco` | ECO on G1 | the requirements | 1.25 ns | not built yet (E5 on F13 signed off in release 1.2) |
-| `arrowroot_sch_eco_850` | ECO on G1 | 850 MHz grade | 1.176 ns | not built yet; its bench passes at 3,483 Gb/s |
+| `arrowroot_sch` | base H1 | the requirements | 1.25 ns | SIGNOFF PASS, 28 checks, setup +82.1 ps, hold +7.4 ps |
+| `arrowroot_sch_850` | base H1 | 850 MHz grade | 1.176 ns | SIGNOFF PASS, 28 checks, setup +8.1 ps, hold +7.4 ps |
+| `arrowroot_sch_eco` | ECO E6 on H1 | the requirements | 1.25 ns | SIGNOFF PASS, 29 checks, setup +81.3 ps, hold +6.3 ps |
+| `arrowroot_sch_eco_850` | ECO E6 on H1 | 850 MHz grade | 1.176 ns | SIGNOFF PASS, 29 checks, setup +7.3 ps, hold +6.3 ps |
 
-What changed in this pass (record Ninth pass):
+What changed in this pass (record Tenth pass):
 
-* Both grades come from one constraint source, `constraints/grade.tcl`,
-  which derives the core period, the port budgets (scaled by 0.9408) and
-  every reset and crossing bound from `CORE_PERIOD_PS` (Design Plan,
-  section 12). At 1250 the constraints are release 1.2's line for line.
-  The 850 MHz functional mode clocks `clk_ctl` at 9.408 ns, the period
-  that the testbench applies, because sign-off's power and IR checks read
-  the workload against the mode's clocks.
-* The flow synthesizes and repairs at 1176 ps, and every stage after the
-  tree reports both grades.
-* The setup drift from global route to the routed wires (42 to 55 ps in
-  F11 and F13) is the estimate's capacitance: long data nets extract 14.5%
-  above the platform's per-layer figures. A fitted layer file predicts
-  G1's routed setup within 13 ps (stock estimate: 64 ps off). It is used
-  in attempt G2, not in G1's flow.
-* Threshold swaps to faster flavours of the same layout repair setup on
-  the routed database without routing (`flow/vt_assign.tcl`): 9 swaps in
-  G1's repair stage and 2 in its route-fix stage, which then routed
-  nothing. SLVT stays at 7.98%.
-* Hold repair after routing spends setup slack only down to its margin at
-  1250 ps and keeps its cells off the D inputs of the worst setup
-  endpoints (`flow/hold_repair.tcl`): G1 carries 2 hold delay cells on
-  the D inputs of its 200 worst setup endpoints at either grade, both from
-  the tree stage, whose 200 worst endpoints were others (F13: 18, one on
-  the worst path).
-* Every clock-tree pin is held to 120 ps of transition at every corner
-  (Design Plan, section 12.4); the repair stage upsized four clock
-  drivers, and G1's worst tree pin is 112.7 ps at SS, 101.4 ps at TT
-  (F13: 132.3 ps at TT).
-* `make -n signoff` starts nothing: the flow's make is called by name and
-  no recipe line that runs a tool holds `$(MAKE)`. The two grades of the
-  base are signed off side by side (`make signoff-base`).
+* The control port loads `ctl_we`, `ctl_addr` and `ctl_wdata` only out of
+  reset, with `ctl_req` high, at an edge after which its machine is in IDLE,
+  and holds them through the access and a control reset. The reference
+  model takes them by the same rule, and the reset run of the testbench
+  drops a request in a control reset at 14 phases while the requester
+  drives a write of 0 to an enable; both enables must read 0xFFFFFFFF. The
+  test fails on the previous control port.
+* Each hand-off view set carries the period of the grade whose name it
+  bears: `arrowroot_sch` and `arrowroot_sch_eco` at 1.25 ns with the
+  requirements' budgets, and new sets `arrowroot_sch_850` and
+  `arrowroot_sch_eco_850` at 1.176 ns (`make views-850`,
+  `views-eco-850`). `scripts/views_period.py` checks the written period.
+* The reset crossings' written reason in both common sign-off files says
+  that assertion and release both pass the two-stage synchronizer; the
+  operand crossing's reason says that the operands are loaded with the
+  request.
+* `make signoff` signs off the ECO revision at both grades side by side.
+* The Interface Specification, Integration Notes and Queue Protocol Models
+  drop a service bound that the pointer rules do not give, and state the
+  CREDIT check's input, when `clk_ctl` may stop, when `ctl_ack` falls, the
+  effect of an enable write in slot cycle 7 and STATUS with 64-row banks.
 
 Open and weak points:
 
-* The ECO revision on G1 and release 1.3 are not done. The metal-only ECO
-  of release 1.2 reached its clock-gate enables over about 120 um from one
-  spare cluster, beyond the grid's 25 um reach; it is to be redone on this
-  base.
-* G1's margin at 850 MHz is +8.4 ps, set by the route-fix stage's swap
-  target of 8 ps. The router lands a few ps apart from run to run, so a
-  rebuild can land under it; its route-fix stage then swaps again.
-* The tree stage of G1 is release 1.2's: the gated subtrees are padded to
-  a target of 398.2 ps with 174 chain buffers, and mean insertion at SS is
-  380.2 ps (F13: 377.0 ps). Attempt G2 re-taps the latest subtrees (target
-  357.5 ps, 21 chain buffers) and uses the fitted layer capacitance, and
-  reads +31.2 ps at 1176 ps at global route with the fitted estimate
-  against G1's -13.9 ps; it was not routed, and its changes are not in the
-  committed flow.
-* The repair stage's hold repair, bounded at 1250 ps, left one path at
-  -24.7 ps at 1176 ps, which the route-fix stage's swaps repaired.
-* The tree stage's hold repair knows only the worst endpoints of that
-  stage, so 2 of its delay cells sit on D inputs of the final 200 worst
-  endpoints (neither on the worst path).
-* G1's detailed route took 1 h 38 min with other runs beside it; stage
-  times for planning are in the record (section 7).
-* The detailed route does not repeat from run to run, so every rebuild
-  lands a few ps apart.
+* One mutant of the new operand load survives (the term `!reset &&
+  ctl_req` held at 1). With the specified clocks it cannot change an
+  access (Verification document, section 7.3); a test that catches it
+  would need `clk_ctl` faster than specified.
+* H1's margin at 850 MHz is +8.1 ps after the route-fix stage's swaps
+  (target 8 ps), and E6's is +7.3 ps. The router lands a few ps apart
+  from run to run, so a rebuild can land under the target; route-fix then
+  swaps again.
+* One clock net of the matcher's stage gate reads 115.9 ps of transition
+  at SS with the largest buffer, against the tree's 120 ps limit (Design
+  Plan, section 12.4); a split of such a net needs the subtree balanced
+  again and is not in the flow.
+* H1 carries 9 hold delay cells on the D inputs of its 200 worst setup
+  endpoints at either grade (`make report-critical`; G1: 2). The tree
+  stage left 10 on such inputs before the repair stage, whose own hold
+  repair bars the D nets of 2,516 endpoints; the tree stage's repair knows
+  only that stage's worst endpoints.
+* E6 takes its four cells from cluster `spare_c3_r4`, the one with the
+  most setup slack among the three nearest. Its pins lie 312.7 um from
+  the cluster in sum, one input 33.2 um away, beyond the 25 um that the
+  spare grid gives each register; the enables' slew is 90 ps at SS.
+* The 850 MHz functional mode clocks `clk_ctl` at 9.408 ns, the period
+  that the testbench applies, which is tighter than the specified 10 ns.
+* `eco/eco_route.tcl` (`ECO_METHOD=placed`), the placed-cell ECO of
+  release 1.1, is not used by this release; it last ran at commit `855ce12`.
 * Every figure that rests on the register files is an estimate, because
   they have only a typical Liberty view.
 
 ## Targets
 
-Figures are from run G1's sign-off at commits `15382c1` (800 MHz) and
-`f40689e` (850 MHz), from `make clock-tree`, `make slvt-share`, `make
-scan-shift`, `make spare-cells` and `make report-critical` on G1's final
-database, and
-from run F13's and run E5's sign-off in `make signoff` at `396d733`
-(release 1.2), unless the row names another source. Earlier releases'
-figures are in the run table.
+Figures are from the sign-off runs of release 1.3 named above and from the
+own checks on H1's and E6's final databases, unless the row names another
+source. Earlier releases' figures are in the run table.
 
-| Target | Limit | Base G1, 800 MHz | Base G1, 850 MHz | Base F13 (release 1.2) | ECO E5 (release 1.2) | Source |
+| Target | Limit | Base H1, 800 MHz | Base H1, 850 MHz | ECO E6, 800 MHz | ECO E6, 850 MHz | Source |
 |---|---|---|---|---|---|---|
-| Sustained throughput | 3,276 Gb/s (800), 3,482 Gb/s (850) | 3,276.8 Gb/s | 3,483 Gb/s | 3,276.8 Gb/s | 3,276.8 Gb/s | sign-off bench |
+| Sustained throughput | 3,276 Gb/s (800), 3,482 Gb/s (850) | 3,276.8 Gb/s | 3,483 Gb/s | 3,276.8 Gb/s | 3,483 Gb/s | sign-off bench |
 | Arrival to configuration | at most 19 cycles | 18 cycles | 18 cycles | 18 cycles | 18 cycles | sign-off bench |
-| Setup, routed, both modes, SS/TT/FF | no negative slack | +82.4 ps (func, SS) | +8.4 ps (func, SS) | +3.8 ps (func, SS) | +3.8 ps (func, SS) | sign-off |
-| Hold, routed, both modes, SS/TT/FF | no negative slack | +9.0 ps (FF) | +9.0 ps (FF) | +9.7 ps (FF) | +9.7 ps (FF) | sign-off |
+| Setup, routed, both modes, SS/TT/FF | no negative slack | +82.1 ps (func, SS) | +8.1 ps (func, SS) | +81.3 ps (func, SS) | +7.3 ps (func, SS) | sign-off |
+| Hold, routed, both modes, SS/TT/FF | no negative slack | +7.4 ps (FF) | +7.4 ps (FF) | +6.3 ps (FF) | +6.3 ps (FF) | sign-off |
 | Slew, capacitance | Liberty and SDC limits | 0 pins over | 0 pins over | 0 pins over | 0 pins over | sign-off |
-| Clock-pin slew at TT | at most 60 ps | 39.5 ps | same tree | 39.9 ps | 39.9 ps | sign-off |
-| Port-register skew | at most 62.5 ps (800), 58.8 ps (850) | 36.7 ps (SS) | same tree | 27.4 ps (SS) | 27.6 ps (SS) | sign-off |
-| Clock tree transition, every tree pin | at most 120 ps at SS, TT, FF | 112.7 ps (SS), 101.4 ps (TT) | same tree | 132.3 ps at TT, no limit then | same | `make clock-tree` |
-| Clock skew, insertion (`clk_core`, SS) | 100 ps, 450 ps | 57.8 ps, mean 380.2 ps | same tree | 62.1 ps, mean 377.0 ps | 62.1 ps, mean 377.1 ps | `make clock-tree` |
-| Clock skew (`clk_core`, FF) | 60 ps | 47.0 ps | same tree | 40.4 ps | 40.4 ps | `make clock-tree` |
-| Hold delay cells on D of the 200 worst setup endpoints | none planned | 2 | 2 | 18 | 18 | `make report-critical` (F13: run record) |
+| Clock-pin slew at TT | at most 60 ps | 39.9 ps | same tree | 39.9 ps | same tree | sign-off |
+| Port-register skew | at most 62.5 ps (800), 58.8 ps (850) | 20.0 ps (SS) | same tree | 20.2 ps (SS) | same tree | sign-off |
+| Clock tree transition, every tree pin | at most 120 ps at SS, TT, FF | 115.9 ps (SS), 109.7 ps (TT) | same tree | 115.9 ps (SS), 109.8 ps (TT) | same tree | `make clock-tree` |
+| Clock skew, insertion (`clk_core`, SS) | 100 ps, 450 ps | 71.4 ps, mean 382.9 ps | same tree | 70.8 ps, mean 382.8 ps | same tree | `make clock-tree` |
+| Clock skew (`clk_core`, FF) | 60 ps | 44.4 ps | same tree | 44.3 ps | same tree | `make clock-tree` |
+| Hold delay cells on D of the 200 worst setup endpoints | none planned | 9 | 9 | not counted | not counted | `make report-critical` |
 | Outline (frozen) | die 24,990 to 24,992 um2 | 24,991 um2 | 24,991 um2 | 24,991 um2 | 24,991 um2 | sign-off goals |
-| SLVT share | at most 30% (base), 32% (ECO) | 7.98% | same database | 8.00% | 8.00% | `make slvt-share` |
-| Static IR drop | at most 3% | 0.90% | 0.94% | 0.97% | 0.97% | sign-off |
-| Power (workload, TT) | none set | 96.2 mW | 100.7 mW | 96.3 mW | 96.3 mW | sign-off |
-| Routing layers | M1 to M7 | none above M7 | same database | none above M7 | none above M7 | sign-off routing |
+| SLVT share | at most 30% (base), 32% (ECO) | 5.97% | same database | 5.97% | same database | `make slvt-share` |
+| Static IR drop | at most 3% | 0.82% | 0.87% | 0.82% | 0.87% | sign-off |
+| Power (workload, TT) | none set | 96.4 mW | 100.8 mW | 96.4 mW | 100.8 mW | sign-off |
+| Routing layers | M1 to M7 | none above M7 | same database | none above M7 | same database | sign-off routing |
 | DRC | no error beyond a stock block's | passes | passes | passes | passes | sign-off |
 | Routing, LVS | clean | clean | clean | clean | clean | sign-off |
-| Equivalence | final netlist to synthesized RTL | proved | proved | proved | proved (patched RTL) | sign-off |
-| Line and branch coverage | at least 90% | 99.5%, 98.7% | 99.5%, 98.7% | 99.5%, 98.7% | 99.5%, 98.7% (patched RTL) | sign-off |
-| Mutants caught | at least 85% of all, 70% of control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (patched RTL) | sign-off |
-| Synthesized instances | limits file 100,000 | 63,932 | same netlist | 63,932 | 63,643 | sign-off |
-| Routed instances | plan: about 72,000 | 70,428 placed cells (720 spare cells among them) | same database | 70,228 | 70,228 | sign-off, `make slvt-share` |
-| Scan | nine chains | 9 chains, 10,596 flip-flops shift | same database | same | same | `make scan-shift` |
-| Spare cells | about 1% of instances | 720 in 48 clusters | same database | 720 in 48 clusters | F13's, 4 used | `make spare-cells` |
+| Equivalence | final netlist to synthesized RTL | proved | proved | proved (patched RTL) | proved (patched RTL) | sign-off |
+| Line and branch coverage | at least 90% | 99.5%, 98.7% | 99.5%, 98.7% | 99.5%, 98.7% (patched RTL) | 99.5%, 98.7% (patched RTL) | sign-off |
+| Mutants caught | at least 85% of all, 70% of control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 (patched RTL) | 30 of 30, 19 of 20 (patched RTL) | sign-off |
+| Synthesized instances | limits file 100,000 | 63,730 | same netlist | 63,328 | same netlist | sign-off |
+| Routed instances | plan: about 72,000 | 70,612 placed cells (720 spare cells among them) | same database | 70,612 | same database | `make slvt-share` |
+| Scan | nine chains | 9 chains, 10,596 flip-flops shift | same database | same | same database | `make scan-shift` |
+| Spare cells | about 1% of instances | 720 in 48 clusters | same database | H1's, 4 used | same database | `make spare-cells` |
 
 ## RTL freeze
 
@@ -166,7 +158,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | `doc/models.rst` | Murphi models of the credit messages and the queue pipeline |
 | `doc/verification.rst` | Reference model, test plan, coverage and mutants |
 | `doc/checks.rst` | The project's own checks |
-| `runs/` | Run table, run records (First full pass, Second to Ninth pass, ECO revision), sign-off output of F9, F10, release 1.0, F11, release 1.1, F12, F13, E4, release 1.2 and G1 at both grades, worst paths of F9, F10, E1, F11, E2, F12, F13, E5 and G1 at both grades, the ECO layer reports of E2, E5 and the placed stage on F13, layout picture |
+| `runs/` | Run table, run records (First full pass, Second to Tenth pass, ECO revision), sign-off output of F9, F10, release 1.0, F11, release 1.1, F12, F13, E4, release 1.2, G1 at both grades and release 1.3 (H1 and E6 at both grades), worst paths of F9, F10, E1, F11, E2, F12, F13, E5, G1, H1 and E6, the ECO layer reports of E2, E5, E6 and the placed stage on F13, layout picture |
 
 ## Tools
 
@@ -181,7 +173,7 @@ also needs Debian's `rumur`.
 | Command | Result |
 |---|---|
 | `make ci` | The test command: function checks with mutants and coverage, the flow through global placement with its checks, the early sign-off run and the own checks |
-| `make signoff` | Both revisions from a clean checkout to GDS: for the base, the own checks on the final database (`make signoff-checks`) and `signoff run` with `--record` at both grades side by side (`make signoff-base`, figures in `runs/signoff.csv`); then the ECO revision (`make signoff-eco`). Misses are collected in `build/signoff/status.txt` and fail the command at its end; `make -n signoff` runs nothing |
+| `make signoff` | Both revisions from a clean checkout to GDS: for the base, the own checks on the final database (`make signoff-checks`) and `signoff run` with `--record` at both grades side by side (`make signoff-base`, figures in `runs/signoff.csv`); then the ECO revision, its own checks and both grades side by side (`make signoff-eco`). Misses are collected in `build/signoff/status.txt` and fail the command at its end; `make -n signoff` runs nothing |
 | `make bench` | Testbench, coverage and mutants through `signoff` |
 | `make place` | Synthesis, floorplan, power grid, scan and placement in `build/flow` |
 | `make cts`, `global-route`, `route`, `route-repair`, `route-fix`, `finish`, `gds` | The later stages, each from the saved database of the one before; the tree stage splits spread leaves, balances the gated subtrees, reorders the scan chains by clock leaf before hold repair and moves hold delay cells off setup-critical D inputs, `route-repair` repairs on the routed wires, and `route-fix` repairs what is still violated by ECO on the routed database |
@@ -189,7 +181,7 @@ also needs Debian's `rumur`.
 | `make eco-layers` | The GDS layers and masks that the ECO revision changes against the base (`scripts/gds_layer_diff.py`, a report; sign-off's `frozen` judges) |
 | `make density-map` | Cell area per 10 um bin of a database |
 | `make layout-picture` | The layout picture from the final database |
-| `make views`, `views-eco` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner and SDC per mode in `build/views` and `build/views/eco` (section Hand-off views) |
+| `make views`, `views-850`, `views-eco`, `views-eco-850` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner and SDC per mode of each revision at each grade, in `build/views`, `build/views_850` and their `eco` folders (section Hand-off views) |
 | `make checks` | Four-state reset simulation, scan shift, SLVT share, bus stages, clock tree (with the 120 ps transition limit on every tree pin) and spare cells |
 | `make report-critical` | Hold delay cells on the D inputs of the 200 worst setup endpoints and the worst path's threshold mix, at both grades, on the final database |
 | `make check-floorplan` | Outline, keep-outs, pin edges, macro rows, chains and layers |
@@ -197,34 +189,37 @@ also needs Debian's `rumur`.
 
 Each flow stage restarts from the saved database of the stage before and is
 rebuilt only when the content of its inputs changes. The thread counts are
-part of each stage's command and so of its stamp: G1 was built with the
+part of each stage's command and so of its stamp: H1 was built with the
 defaults (`FLOW_CORES` 8, `ROUTE_CORES` 10), and another count builds the
-stage again. G1's stages took, with other runs beside some of them:
-synthesis to placement 23 minutes, the tree stage 13 minutes (1.9 GB),
-global route 17 minutes (3.0 GB), detailed route 1 hour 38 minutes
-(27.3 GB), the repair stage 63 minutes (30.8 GB), the route-fix stage with
-swaps only about 5 minutes, finish and GDS 10 minutes (4.0 GB), the own
-checks 11 minutes and both grades' sign-off side by side about 33 minutes.
-No two detailed routes should run at once on a 48 GB machine.
+stage again. H1's stages took, with nothing beside them: synthesis to
+placement 14 minutes, the tree stage 7 minutes (2.0 GB), global route
+10 minutes (3.1 GB), detailed route 1 hour 6 minutes (28.0 GB), the repair
+stage 40 minutes (30.8 GB), the route-fix stage with swaps only 3 minutes,
+finish and GDS 6 minutes (4.2 GB), so 2 hours 27 minutes to GDS. The own
+checks took about 5 minutes and a sign-off run about 30 minutes. E6's ECO
+stage took 34 minutes (29.8 GB) and its finish 7 minutes. No two detailed
+routes should run at once on a 48 GB machine, and a detailed route leaves
+room for about two sign-off runs beside it.
 
 ## Hand-off views
 
 The views are built, not committed. Each Liberty model is written in an
 OpenROAD session with one corner loaded, from the functional constraints
-without their driving cells (Arrowroot-SCH Integration Notes, section 10).
+of its grade without their driving cells (Arrowroot-SCH Integration Notes,
+section 10). Each set's functional constraints carry its grade's period,
+which the view target checks.
 
-| Revision | Command | Database | Folder |
-|---|---|---|---|
-| `arrowroot_sch` | `make views` | F13's final database, the one that `make signoff` at `396d733` signed off (release 1.2); not yet rebuilt from G1 | `build/views` |
-| `arrowroot_sch_eco` | `make -o eco views-eco` | E5's final database from that `make signoff` (release 1.2) | `build/views/eco` |
+| Configuration | Command | Database | `clk_core` | Folder |
+|---|---|---|---|---|
+| `arrowroot_sch` | `make views` | H1's final database (release 1.3) | 1.25 ns | `build/views` |
+| `arrowroot_sch_850` | `make views-850` | the same | 1.176 ns | `build/views_850` |
+| `arrowroot_sch_eco` | `make -o eco views-eco` | E6's final database (release 1.3) | 1.25 ns | `build/views/eco` |
+| `arrowroot_sch_eco_850` | `make -o eco views-eco-850` | the same | 1.176 ns | `build/views_850/eco` |
 
-Both were run in the work area after that `make signoff`, beside the
-release runs; the ECO's with the target `eco` held, because the ECO's
-release run was reading the patched sources that `eco` writes again. The
-clock-to-output arc of `xb_cfg_valid` starts at 611 ps in the slow model,
-448 ps in the typical one and 353 ps in the fast one in the base's views
-(first entry of the rising table); in the ECO's views it
-starts at 611, 447 and 353 ps. Release 1.1's views from F11
-and E2 read 656, 481 and 379 ps. The slow arc is 45 ps shorter in F13,
-in line with the output's setup slack at SS, which rose from 202.0 ps (F11)
-to 253.5 ps (F13).
+All four were run in the work area after the sign-off runs, the ECO's
+with the target `eco` held, so that the patched sources were not written
+again. The clock-to-output arc of `xb_cfg_valid` starts at 651 ps in the
+slow model, 478 ps in the typical one and 376 ps in the fast one in both
+of H1's sets (first entry of the rising table), and at 650, 477 and 376 ps
+in E6's. Release 1.2's views of F13 read 611, 448 and 353 ps; the output's
+setup slack at SS is 206.8 ps on H1 against 253.5 ps on F13.
