@@ -24,11 +24,11 @@ give the structure behind it.
 2.1 Structure
 -------------
 
-The control side registers ``ctl_req``, ``ctl_we``, ``ctl_addr`` and
-``ctl_wdata`` on every ``clk_ctl`` edge. The machine has two state
-flip-flops, and each drives a crossing or a pin directly. ``state[0]`` is
-high in BUSY and is the crossing request, and ``state[1]`` is high in DONE and
-is ``ctl_ack``. The request therefore falls at the same edge at which
+The control side registers ``ctl_req`` on every ``clk_ctl`` edge and takes
+``ctl_we``, ``ctl_addr`` and ``ctl_wdata`` with the request (3.1). The machine
+has two state flip-flops, and each drives a crossing or a pin directly.
+``state[0]`` is high in BUSY and is the crossing request, and ``state[1]`` is
+high in DONE and is ``ctl_ack``. The request therefore falls at the same edge at which
 ``ctl_ack`` rises, and neither can glitch.
 
 On the core side the acknowledge register simply follows the synchronized
@@ -50,9 +50,10 @@ Signal                From          To               Scheme
 ====================  ============  ===============  =============================================
 
 The held data paths are qualified by the synchronizer of the receiving side
-and are timed with a maximum delay of one ``clk_core`` period. The requester
-holds its inputs until ``ctl_ack`` rises, and the crossing request has fallen
-by then, so the address and write data never change while the core can still
+and are timed with a maximum delay of one ``clk_core`` period. The operand
+registers load with the request at least one ``clk_ctl`` cycle before the
+crossing request rises and hold until the port is idle again (3.1), so the
+write flag, address and write data never change while the core can still
 perform the access.
 
 2.2 Access timing
@@ -162,7 +163,7 @@ Core reset       Request synchronizer, acknowledge, enables, error status and
 Control reset    ``port_request``, the state, the acknowledge synchronizer and
                  ``ctl_rdata`` clear. The crossing request and ``ctl_ack`` fall at
                  the end of the first reset cycle. The registered ``write``,
-                 ``address`` and ``write_data`` keep loading from the pins.
+                 ``address`` and ``write_data`` keep their contents.
 ===============  =================================================================
 
 ``read_data`` has no reset, and this adds to the registers without a reset

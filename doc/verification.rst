@@ -150,13 +150,12 @@ core reset                             every register that 3.4 does not name. An
                                        core leaves reset. A waiting access is performed in the third
                                        cycle out of reset, after the synchronizer has refilled
 Control side in a control reset        The registered request, machine, crossing request,
-                                       ``ctl_ack`` and ``ctl_rdata`` are reset, and the acknowledge
-                                       synchronizer is loaded on every edge. The operands are loaded
-                                       only out of reset, at an edge that samples ``ctl_req`` high
-                                       and leaves the machine in IDLE, and are held through BUSY,
-                                       DONE and a control reset. An access abandoned by a control
-                                       reset is therefore performed with its own operands or not at
-                                       all (3.2 and 10.1)
+                                       ``ctl_ack``, ``ctl_rdata`` and the acknowledge synchronizer
+                                       are reset. The operands are loaded only out of reset, at an
+                                       edge that samples ``ctl_req`` high and leaves the machine in
+                                       IDLE, and are held through BUSY, DONE and a control reset. An
+                                       access abandoned by a control reset is therefore performed
+                                       with its own operands or not at all (3.2 and 10.1)
 Departure descriptor in a reset        ``dep_desc`` is not loaded in a core reset cycle, since a
 cycle                                  departure still in flight is lost (3.1)
 STATUS sweep bit                       Set in the 128 cycles that follow the core reset, and clear

@@ -278,3 +278,35 @@ beside a detailed route.
 * H1's 850 MHz margin is +8.1 ps and E6's +7.3 ps, near the route-fix
   target of 8 ps; the ECO's reroute took 0.8 ps.
 * The clock net split of section 3 is not in the flow.
+
+9. Reference model's acknowledge synchronizer
+=============================================
+
+Interface Specification, section 3.2, clears the acknowledge synchronizer
+at the end of each control reset cycle, and ``sch_ctl_port`` does so. The
+reference model had loaded its two stages on every ``clk_ctl`` edge; it now
+clears them in a control reset cycle as well. At the specified clocks and
+minimum reset length no port shows the difference. The function checks
+were run again on the changed model, from the project's checkout, with
+their own ``--out`` folders:
+
+.. table:: Function checks on the changed reference model
+
+   =========================  ================================  ==========================================
+   Configuration              Checks run                        Result
+   =========================  ================================  ==========================================
+   ``arrowroot_sch``          lock, design, bench, coverage,    PASS; 3,276.8 Gb/s, 18 cycles; lines
+                              mutants                           99.5%, branches 98.7%; mutants 30 of 30,
+                                                                control 19 of 20 (survivor 109)
+   ``arrowroot_sch_850``      lock, design, bench               PASS; 3,483 Gb/s, 18 cycles
+   ``arrowroot_sch_eco``      lock, design, bench, coverage,    PASS on the patched RTL; 3,276.8 Gb/s,
+                              mutants                           18 cycles; lines 99.5%, branches 98.7%;
+                                                                mutants 30 of 30, control 19 of 20
+                                                                (survivor 109)
+   ``arrowroot_sch_eco_850``  lock, design, bench               PASS on the patched RTL; 3,483 Gb/s,
+                                                                18 cycles
+   =========================  ================================  ==========================================
+
+The sign-off runs of section 5 ran the bench with the model as it was
+before this change and were not run again in full; their layout checks do
+not read the model, and H1 and E6 are unchanged.

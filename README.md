@@ -24,11 +24,8 @@ Other cells are grey and the routing M3 to M7 is drawn faint.
 **Release 1.3 (runs H1 and E6): both revisions SIGNOFF PASS at 800 MHz
 (`arrowroot_sch`, `arrowroot_sch_eco`) and at 850 MHz (`arrowroot_sch_850`,
 `arrowroot_sch_eco_850`), and every own check passes on both final
-databases (record Tenth pass).** The control port now takes its operands
-with the request, so a control reset can no longer make the core perform
-an access that no request carried (Interface Specification, sections 3.2
-and 10.1). The base revision was laid out again from an empty work area
-for this RTL change, and the metal-only skip ECO was redone on it.
+databases (record Tenth pass).** The release is the base revision H1,
+built from an empty work area, and the metal-only skip ECO E6 on it.
 
 How the figures were made. H1 was built by `make gds` from an empty work
 area at commit `8ce318d`, and every stage's inputs are those of commit
@@ -51,34 +48,10 @@ signoff` itself was not run end to end for this release.
 | `arrowroot_sch_eco` | ECO E6 on H1 | the requirements | 1.25 ns | SIGNOFF PASS, 29 checks, setup +81.3 ps, hold +6.3 ps |
 | `arrowroot_sch_eco_850` | ECO E6 on H1 | 850 MHz grade | 1.176 ns | SIGNOFF PASS, 29 checks, setup +7.3 ps, hold +6.3 ps |
 
-What changed in this pass (record Tenth pass):
-
-* The control port loads `ctl_we`, `ctl_addr` and `ctl_wdata` only out of
-  reset, with `ctl_req` high, at an edge after which its machine is in IDLE,
-  and holds them through the access and a control reset. The reference
-  model takes them by the same rule, and the reset run of the testbench
-  drops a request in a control reset at 14 phases while the requester
-  drives a write of 0 to an enable; both enables must read 0xFFFFFFFF. The
-  test fails on the previous control port.
-* Each hand-off view set carries the period of the grade whose name it
-  bears: `arrowroot_sch` and `arrowroot_sch_eco` at 1.25 ns with the
-  requirements' budgets, and new sets `arrowroot_sch_850` and
-  `arrowroot_sch_eco_850` at 1.176 ns (`make views-850`,
-  `views-eco-850`). `scripts/views_period.py` checks the written period.
-* The reset crossings' written reason in both common sign-off files says
-  that assertion and release both pass the two-stage synchronizer; the
-  operand crossing's reason says that the operands are loaded with the
-  request.
-* `make signoff` signs off the ECO revision at both grades side by side.
-* The Interface Specification, Integration Notes and Queue Protocol Models
-  drop a service bound that the pointer rules do not give, and state the
-  CREDIT check's input, when `clk_ctl` may stop, when `ctl_ack` falls, the
-  effect of an enable write in slot cycle 7 and STATUS with 64-row banks.
-
 Open and weak points:
 
-* One mutant of the new operand load survives (the term `!reset &&
-  ctl_req` held at 1). With the specified clocks it cannot change an
+* One mutant of the control port's operand load survives (the term
+  `!reset && ctl_req` held at 1). With the specified clocks it cannot change an
   access (Verification document, section 7.3); a test that catches it
   would need `clk_ctl` faster than specified.
 * H1's margin at 850 MHz is +8.1 ps after the route-fix stage's swaps
