@@ -39,7 +39,10 @@ with its own `--out`, from the project's checkout at `86c3fb8` (ECO) and
 commands and outputs are in `runs/signoff_h1*.txt` and
 `runs/signoff_e6*.txt`. These are the steps of `make signoff`, run one by
 one so that the ECO's route could run beside the base's sign-off; `make
-signoff` itself was not run end to end for this release.
+signoff` itself was not run end to end for this release. The function
+checks (lock, design, bench, and coverage and mutants at 800 MHz) of all
+four configurations ran again on the testbench of commit `2148008`, with
+the same figures (record Tenth pass, section 9).
 
 | Configuration | Database | Limits | `clk_core` | Verdict |
 |---|---|---|---|---|
