@@ -51,6 +51,11 @@ the same figures (record Tenth pass, section 9).
 | `arrowroot_sch_eco` | ECO E6 on H1 | the requirements | 1.25 ns | SIGNOFF PASS, 29 checks, setup +81.3 ps, hold +6.3 ps |
 | `arrowroot_sch_eco_850` | ECO E6 on H1 | 850 MHz grade | 1.176 ns | SIGNOFF PASS, 29 checks, setup +7.3 ps, hold +6.3 ps |
 
+The 850 MHz functional mode clocks `clk_ctl` at 9.408 ns (Design Plan,
+section 12), the period that the testbench applies. This is tighter than
+the specified 10 ns for every path on that clock, and the crossing bounds
+do not depend on it.
+
 Open and weak points:
 
 * One mutant of the control port's operand load survives (the term
@@ -74,8 +79,6 @@ Open and weak points:
   most setup slack among the three nearest. Its pins lie 312.7 um from
   the cluster in sum, one input 33.2 um away, beyond the 25 um that the
   spare grid gives each register; the enables' slew is 90 ps at SS.
-* The 850 MHz functional mode clocks `clk_ctl` at 9.408 ns, the period
-  that the testbench applies, which is tighter than the specified 10 ns.
 * `eco/eco_route.tcl` (`ECO_METHOD=placed`), the placed-cell ECO of
   release 1.1, is not used by this release; it last ran at commit `855ce12`.
 * Every figure that rests on the register files is an estimate, because
